@@ -29,13 +29,16 @@
     "top": "l1d_tb",
     "files": [
       "rtl/l1d_agu.v",
+      "rtl/l1d_fifth.v",
       "rtl/l1d_dtlb.v",
       "rtl/l1d_arb.v",
       "rtl/l1d_bank_req.v",
+      "rtl/l1d_tlbmiss.v",
+      "rtl/l1d_shadow.v",
       "rtl/l1d_xbar.v",
       "rtl/l1d_missq.v",
-      "rtl/l1d_tlbmiss.v",
       "rtl/l1d_retrain.v",
+      "rtl/l1d_writeback.v",
       "rtl/l1d_regs.v",
       "rtl/l1d.v",
       "tb/l1d_tb.sv"

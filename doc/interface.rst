@@ -10,7 +10,9 @@ Ossipee L1D interface
 ===================
 
 Every port is sampled or driven on the rising edge of its clock. Outputs come
-from registers unless the table says otherwise. Every output field is 0 while
+from registers, except ``fill_ready`` and ``tlbfill_ready``, which are the
+inverse of the registered core reset, and ``tlbreq_vpn``, which is a register
+gated with ``tlbreq_valid``. Every output field is 0 while
 its valid or acknowledge is low. The top's ports are listed below.
 
 ============================ ===== ====== ======= ===============================

@@ -53,9 +53,9 @@ A load is issued at edge 0, when ``issN_valid`` is sampled high, and written
 back at edge 6. The stages are named as follows.
 
 ====== ====== ======= ========================================================
-Stage  Edge   Level   Work in the cycle that ends at the next edge
+Stage  Edge   Level   Work in the cycle that ends at the stage's edge
 ====== ====== ======= ========================================================
-I      0      top     issue registers hold the operands
+I      0      top     issue registers capture the operands
 A      1      top     VA = base + sign-extended offset, split detection,
                       bank, set and chunk of each half, port enable, pick of
                       the page-crossing load for the fifth lookup
@@ -69,8 +69,9 @@ W      6      top     crossbar select, merge, extend, miss queue match and
                       allocation, writeback registers
 ====== ====== ======= ========================================================
 
-The edge column names the edge at which the stage's registers are loaded. The
-cycles T to B1 and B3 to W carry the long wires between the strip centre and
+The edge column names the edge at which the stage's registers are loaded,
+and the work column what is computed in the cycle before it. The cycles T to
+B1 and B3 to W carry the long wires between the strip centre and
 the banks. Load-to-use is therefore 6 cycles from the issue registers to the
 writeback registers, with or without a bank conflict, because every outcome
 returns on the same edge.
@@ -82,30 +83,58 @@ SRAMs and tags at F + 3.
 4. Top units
 ============
 
-The top's units are listed below with the cell counts of the first synthesis
-recorded in the run records.
+The top's units are listed below. Their cell counts are given in section 4.1.
 
-================ =============================================================
-Unit             Function
-================ =============================================================
-``l1d_agu``      issue registers, 48-bit add, chunk, line and page split,
-(x4)             next line and next page
-``l1d_dtlb``     ``TLB_ENTRIES`` entries (parameter, 12 to 24), five lookups a
-                 cycle, refill, round-robin victim
-``l1d_arb``      oldest-first grant of banks to ports, fills first
-``l1d_bank_req`` per-bank request multiplexers, launch registers, bank clock
-                 enables and resets
-``l1d_xbar``     8 banks to 4 ports: select, merge halves, extend
-``l1d_missq``    8 lines, merge, 2 allocations a cycle, miss output, filled
-                 hold
-``l1d_tlbmiss``  one outstanding DTLB miss, oldest refused page, refill input
-``l1d_retrain``  retrain owner for the permission bit
-``l1d_regs``     register port, enables, counters, four-phase crossing
-================ =============================================================
+================== ===========================================================
+Unit               Function
+================== ===========================================================
+``l1d_agu``        issue registers, 48-bit add, chunk, line and page split,
+(x4)               next line
+``l1d_fifth``      age order of the four ports, pick of the page-crossing load,
+                   page + 1, the fifth lookup's frame carried to W
+``l1d_shadow``     each port's state from T to B3
+(x4)
+``l1d_dtlb``       ``TLB_ENTRIES`` entries (parameter, 12 to 24), five lookups a
+                   cycle, refill, round-robin victim
+``l1d_arb``        oldest-first grant of banks to ports, fills first
+``l1d_bank_req``   per-bank request multiplexers, launch registers, bank clock
+                   enables and resets
+``l1d_xbar``       8 banks to 4 ports: select, merge halves, extend
+``l1d_missq``      8 lines, merge, 2 allocations a cycle, miss output, filled
+                   hold
+``l1d_writeback``  each port's outcome, missing lines and writeback registers
+(x4)
+``l1d_tlbmiss``    one outstanding DTLB miss, oldest refused page, refill input
+``l1d_retrain``    retrain owner for the permission bit
+``l1d_regs``       register port, enables, counters, four-phase crossing
+================== ===========================================================
 
 The wrappers are ``l1d_sram`` (one ``fakeram_256x64``), ``l1d_clock_gate``
 (one ICG cell), ``l1d_sync`` (two-flop synchronizer) and ``l1d_reset_sync``
 (reset synchronizer, asserted asynchronously).
+
+4.1 Size
+--------
+
+The plan gave the top 20,000 cells of its own and the bank 20,000. The first
+synthesis of each level (run records, section "First synthesis") gives the
+following. The bank's figure is its own and the top's excludes the banks.
+
+============= ============= ======= ===========================================
+Level         Cells         Flops   Where the cells go
+============= ============= ======= ===========================================
+``l1d_bank``  12,544        2,737   tag select and compare (about 8,500)
+``l1d``       36,610 at 12  4,477   DTLB (five lookups over every entry),
+              entries               miss queue (eight line compares for each of
+                                    eight missing lines), W stage
+============= ============= ======= ===========================================
+
+``TLB_ENTRIES`` is set to 12, the end of the accepted range nearest the plan's
+top size, because 16 entries give 39,567 cells and 24 give 45,783. Twelve
+entries map 48 KB, more than the cache holds. Every ASAP7 flop that has a scan
+twin has only an inverted output, which costs about one inverter a flop. The
+planned sizes are corrected to these figures, without padding or cutting
+function. The bank's outline follows from its figure (section 8).
 
 5. Bank
 =======
@@ -304,6 +333,9 @@ miss asks for its missing page (the first page when both miss). When the slot
 is free, the oldest such load takes it, and ``tlbreq_valid`` rises at the next
 edge with that page. The slot stays busy until the refill is written.
 
+Of the loads that miss in a cycle in which the slot is free, the oldest takes
+it and the others are not recorded. They ask again when they replay.
+
 While the slot is busy, the block records the oldest refused load's page and
 age. A load is refused when its missing page differs from the slot's page, and
 it replaces the record when it is older than the recorded age. When the slot
@@ -321,7 +353,8 @@ The owner is a valid bit and an age. At each W edge, of the loads whose
 outcome is a mispredict, the oldest becomes the owner when there is no owner
 or when it is older than the owner. The owner is cleared when a load with its
 age writes back a hit or a miss, or after 32 edges at which no load with its
-age writes back. Every request launched for a load whose age equals the
+age writes back. An owner that is cleared at the same edge at which a younger
+load mispredicts is not replaced by that load. Every request launched for a load whose age equals the
 owner's carries ``req_force`` = 1.
 
 6.7 Miss queue

@@ -30,6 +30,13 @@ sdc  = ["constraints/l1d.shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# The bank partition, from its own flow
+[[macro]]
+name = "l1d_bank"
+lef  = "build/l1d_bank/views/l1d_bank.lef"
+gds  = "build/l1d_bank/6_final.gds"
+lib  = { slow = "build/l1d_bank/views/l1d_bank_ss.lib", typical = "build/l1d_bank/views/l1d_bank_tt.lib", fast = "build/l1d_bank/views/l1d_bank_ff.lib" }
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

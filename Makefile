@@ -1,0 +1,151 @@
+# ==================================================================
+#  Makefile : Ossipee L1D build from RTL to placed levels
+# ==================================================================
+
+BUILD    := build
+YOSYS    := yosys
+OPENROAD := openroad -no_init -exit
+TIME     := /usr/bin/time -f "%e s, %M kB"
+
+RTL      := $(sort $(wildcard rtl/*.v))
+BANK     := l1d_bank
+TOP      := l1d
+CORNERS  := ss tt ff
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.PHONY: FORCE help place ci-place
+
+-include model/model.mk
+-include tb/tb.mk
+
+# ---- tool run ------------------------------------------------------
+
+# $(call run,LEVEL,STEP,COMMAND): log, time and peak memory per step
+define run
+	@mkdir -p $(BUILD)/$(1)
+	@echo "[$(1)] $(2)"
+	@BLOCK=$(1) OUT=$(BUILD)/$(1) $(TIME) -o $(BUILD)/$(1)/$(2).time \
+	  $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/$(2).log; echo "[$(1)] $(2) failed, log in $(BUILD)/$(1)/$(2).log"; exit 1; }
+	@echo "[$(1)] $(2) done in `cat $(BUILD)/$(1)/$(2).time`"
+endef
+
+# ---- stage inputs --------------------------------------------------
+
+# A stage reruns when the sha256 of its inputs changes, not their dates.
+COMMON    := flow/common/kit.tcl flow/common/open.tcl
+BANK_VIEW := $(BUILD)/$(BANK)/views/$(BANK).lef $(foreach corner,$(CORNERS),$(BUILD)/$(BANK)/views/$(BANK)_$(corner).lib)
+
+# ---- per-level rules -----------------------------------------------
+
+# $(1) level, $(2) views of hardened blocks that the level reads
+define level_rules
+$(1)_DIR   := $(BUILD)/$(1)
+$(1)_SETUP := flow/$(1)/setup.tcl
+$(1)_SDC   := constraints/$(1).func.sdc
+
+# synthesis
+$$($(1)_DIR)/1_synth.sha256: FORCE
+	@scripts/stamp $$@ $(RTL) flow/common/kit.tcl flow/common/1_synth.tcl \
+	  scripts/merge_liberty.py $$($(1)_SETUP)
+
+$$($(1)_DIR)/1_synth.v $$($(1)_DIR)/1_synth.sync &: $$($(1)_DIR)/1_synth.sha256
+	$$(call run,$(1),1_synth,$(YOSYS) -c flow/common/1_synth.tcl)
+	@cat $$($(1)_DIR)/1_synth.rpt
+
+# floorplan, scan flops, pins and power grid
+$$($(1)_DIR)/2_floorplan.sha256: $$($(1)_DIR)/1_synth.v $(2) FORCE
+	@scripts/stamp $$@ $$($(1)_DIR)/1_synth.v $$($(1)_DIR)/1_synth.sync $(2) \
+	  $(COMMON) flow/common/scan.tcl flow/common/checks.tcl flow/common/2_floorplan.tcl \
+	  $$($(1)_SETUP) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$($(1)_SDC)
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.sha256
+	$$(call run,$(1),2_floorplan,$(OPENROAD) flow/common/2_floorplan.tcl)
+	@cat $$($(1)_DIR)/2_floorplan.rpt
+
+# scan chains and global placement
+$$($(1)_DIR)/3_1_gplace.sha256: $$($(1)_DIR)/2_floorplan.odb $(2) FORCE
+	@scripts/stamp $$@ $$($(1)_DIR)/2_floorplan.odb $(2) $(COMMON) \
+	  flow/common/scan.tcl flow/common/3_1_gplace.tcl $$($(1)_SETUP) $$($(1)_SDC)
+
+$$($(1)_DIR)/3_1_gplace.odb: $$($(1)_DIR)/3_1_gplace.sha256
+	$$(call run,$(1),3_1_gplace,$(OPENROAD) flow/common/3_1_gplace.tcl)
+	@cat $$($(1)_DIR)/3_1_gplace.rpt
+
+# constraints, macros and supplies after global placement
+$$($(1)_DIR)/3_1_checks.sha256: $$($(1)_DIR)/3_1_gplace.odb $(2) FORCE
+	@scripts/stamp $$@ $$($(1)_DIR)/3_1_gplace.odb $(2) $(COMMON) \
+	  flow/common/checks.tcl flow/common/3_1_checks.tcl $$($(1)_SETUP) $$($(1)_SDC)
+
+# The report stays when a check fails; the marker only on a pass.
+$$($(1)_DIR)/3_1_checks.pass: $$($(1)_DIR)/3_1_checks.sha256
+	$$(call run,$(1),3_1_checks,$(OPENROAD) flow/common/3_1_checks.tcl)
+	@cat $$($(1)_DIR)/3_1_checks.rpt
+	@touch $$@
+
+# repair, legalization and setup repair
+$$($(1)_DIR)/3_place.sha256: $$($(1)_DIR)/3_1_gplace.odb $(2) FORCE
+	@scripts/stamp $$@ $$($(1)_DIR)/3_1_gplace.odb $(2) $(COMMON) \
+	  flow/common/checks.tcl flow/common/3_place.tcl $$($(1)_SETUP) $$($(1)_SDC)
+
+$$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.sha256
+	$$(call run,$(1),3_place,$(OPENROAD) flow/common/3_place.tcl)
+	@cat $$($(1)_DIR)/3_place.rpt
+
+# picture
+$$($(1)_DIR)/3_place.png: $$($(1)_DIR)/3_place.odb flow/common/image.tcl scripts/layout_image.py
+	$$(call run,$(1),3_place_image,$(OPENROAD) flow/common/image.tcl)
+
+.PHONY: synth-$(1) floorplan-$(1) gplace-$(1) checks-$(1) place-$(1) clean-$(1)
+synth-$(1):     $$($(1)_DIR)/1_synth.v
+floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
+gplace-$(1):    $$($(1)_DIR)/3_1_gplace.odb
+checks-$(1):    $$($(1)_DIR)/3_1_checks.pass
+place-$(1):     $$($(1)_DIR)/3_place.odb $$($(1)_DIR)/3_place.png
+clean-$(1):
+	rm -rf $$($(1)_DIR)
+endef
+
+$(eval $(call level_rules,$(BANK),))
+$(eval $(call level_rules,$(TOP),$(BANK_VIEW)))
+
+# ---- bank views for the top ----------------------------------------
+
+# Abstract and one timing model a corner, each in its own session
+$(BUILD)/$(BANK)/views.sha256: $(BUILD)/$(BANK)/3_place.odb FORCE
+	@scripts/stamp $@ $(BUILD)/$(BANK)/3_place.odb $(COMMON) flow/common/views.tcl \
+	  flow/$(BANK)/setup.tcl constraints/$(BANK).func.sdc
+
+$(BANK_VIEW) &: $(BUILD)/$(BANK)/views.sha256
+	$(foreach corner,$(CORNERS),$(call run_view,$(corner)))
+
+define run_view
+	$(call run,$(BANK),views_$(1),env CORNER=$(1) $(OPENROAD) flow/common/views.tcl)
+
+endef
+
+.PHONY: views-$(BANK)
+views-$(BANK): $(BANK_VIEW)
+
+# ---- groups --------------------------------------------------------
+
+place: place-$(BANK) place-$(TOP)
+
+# CI: the bank through global placement, failing on an unconstrained
+# endpoint, a constraint that names nothing, an illegal macro or an
+# unconnected supply pin
+ci-place: checks-$(BANK)
+
+FORCE:
+
+help:
+	@echo "synth-LEVEL      Yosys netlist and cell count (LEVEL is $(BANK) or $(TOP))"
+	@echo "floorplan-LEVEL  outline, SRAMs or banks, pins, scan flops, taps, power grid"
+	@echo "gplace-LEVEL     scan chains and timing-driven global placement"
+	@echo "checks-LEVEL     constraint, macro and supply checks on the global placement"
+	@echo "place-LEVEL      repair, detailed placement, setup repair, picture"
+	@echo "views-$(BANK)  abstract LEF and timing models for the top"
+	@echo "ci-place         checks-$(BANK), as run in CI"
+	@echo "place            both levels through placement"
+	@echo "clean-LEVEL      remove a level's build folder"

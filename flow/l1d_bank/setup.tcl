@@ -1,0 +1,106 @@
+# ==================================================================
+#  setup.tcl : l1d_bank flow settings
+# ==================================================================
+
+# ---- design --------------------------------------------------------
+
+set design          l1d_bank
+set rtl_top_file    rtl/l1d_bank.v
+set rtl_library     rtl
+set threads         8
+
+# ---- synthesis -----------------------------------------------------
+
+# LVT first: dfflibmap and the clock tree take their cells from it
+set synth_flavours  {L}
+set synth_period_ps 1250
+set macros          {fakeram_256x64}
+set blocks          {}
+set block_macros    {}
+set sync_modules    {l1d_sync l1d_reset_sync}
+
+# Flops without a scan twin stay out, so every DFFHQN* can become SDFH*.
+set dont_use {
+  *x1p*_ASAP7*  *xp*_ASAP7*
+  DFFHQx4_*     DFFLQx4_*    DFFLQN*
+  SDF*          ICG*
+}
+
+set tie_high        {TIEHIx1_ASAP7_75t_L H}
+set tie_low         {TIELOx1_ASAP7_75t_L L}
+set port_buffer     {BUFx2_ASAP7_75t_L A Y}
+set abc_driver      BUFx2_ASAP7_75t_L
+set abc_load_ff     3.9
+
+# ---- constraints ---------------------------------------------------
+
+set sdc_func        constraints/l1d_bank.func.sdc
+set lifted_cases    {scan_en}
+
+# ---- libraries in OpenROAD -----------------------------------------
+
+set place_flavours  {L SL}
+set place_dont_use  {}
+set setup_corner    ss
+set hold_corner     ff
+
+# ---- floorplan -----------------------------------------------------
+
+set sram_master     fakeram_256x64
+set sram_area_um2   1404.0
+set utilization     0.54
+set aspect_ratio    1.45
+set core_margin_um  0.54
+set macro_halo_um   2.0
+
+# Pins sit on the south (short) edge, vertical layer first.
+set pin_layers_ver  M5
+set pin_layers_hor  M4
+set pin_track_um    0.048
+set pin_groups {
+  request   {req_*}
+  fill      {fill_*}
+  control   {clk clk_en rst scan_*}
+  response  {rsp_*}
+}
+
+set tap_cell        TAPCELL_ASAP7_75t_L
+set tap_distance_um 20
+
+# ---- power grid ----------------------------------------------------
+
+set pdn_pin_layer   M6
+set m5_strap        {width 0.12  spacing 0.072 pitch 5.4 offset 0.30}
+set m6_strap        {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# Straps over the SRAM stay clear of its edges, where the M4 bars end.
+set sram_m5_strap   {width 0.12  spacing 0.072 pitch 5.4 offset 2.7}
+
+# ---- routing -------------------------------------------------------
+
+set route_signal_layers M2-M5
+set route_clock_layers  M4-M5
+set route_top_layer     M5
+
+# ---- placement -----------------------------------------------------
+
+set place_density   0.65
+set place_padding   0
+set setup_margin_ps 0
+set repair_tns_pct  100
+
+# ---- views for the top --------------------------------------------
+
+set view_corners    {ss tt ff}
+
+# ---- picture -------------------------------------------------------
+
+set image_power_layers {M6}
+set image_width     400
+set image_height    560
+
+# ---- scan ----------------------------------------------------------
+
+set scan_chains     {0 1 2 3}
+set scan_enable     scan_en
+set scan_max_length 800
