@@ -10,51 +10,93 @@ Ossipee L1D design review
 ===========
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second time later from the same material.
-Each finding below is a failing case worked through the plan, with its fix and
-the test or run that covers it. Bench runs are named by their plusargs
-(``test=predict`` and so on), and runs of the flow by their records in
-``runs/``.
+requirements and the plan, and a second time later from the same material
+(rows S1 to S3). Rows after R11 were found during the design. Each finding is
+a failing case worked through the plan, with its fix and the test or run that
+covers it. Bench runs are named by their plusargs, and flow runs by their
+records in ``runs/``. The findings are listed in the following table.
 
-==== ============================================ ======== ================================== ===============================
-ID   Failing case                                 Severity Fix                                Cover
-==== ============================================ ======== ================================== ===============================
-R1   Two lines of one set with one hash, or two   high     16-cycle retrain hold per set      ``test=predict`` (colliding
-     virtual addresses of one line, retrain each                                          lines, synonyms), pipeline
-     other at a fixed phase, and neither load                                             model
-     completes
-R2   A fill of a line whose hash another way of   high     the last beat clears every other   ``test=predict`` (colliding
-     the set holds leaves two ways predicting,             way with its hash; fill wins over  fill), one-hot assertion in
-     so a one-hot select returns another way's             a retrain at the same edge         ``l1d_bank_pred``
-     data
-R3   The miss entry is freed at the last beat,    high     entry marked filled and kept       ``test=misses`` (hot line
-     so loads that read the old tags enter the             until the last beat has passed W;  across its fill), message
-     line again and refetch a hot line                     a miss on a filled entry replays   model
-R4   A fill's way needs the tag compare, which    medium   way chosen in B1 from a compare    ``test=misses`` (fill of a
-     ends after the first write edge                       of the fill tag, written at B2     valid line), bank placement
-R5   A synchronous reset does not reach gated     high     registered reset ORed into every   ``test=reset_core``, gate
-     registers, so the first load can hit                  gate enable; minimum reset length  simulation from random starts
-     garbage                                               covers every stage
-R6   A fill cut by a core reset completes over    high     beats dropped after a core reset   ``test=reset_core`` (reset in
-     an older line                                         until a beat 0                     each beat), message model
-R7   A faulting translation hangs the DTLB miss   high     ``tlbfill_fault`` ends the miss    ``test=dtlb`` (fault then a
-                                                           and installs nothing               normal refill)
-R8   The bank estimate was mis-added and the      medium   outline drawn from the first       bank synthesis and floorplan
-     outline fits only the low figure                      synthesis at 54%                   records in ``runs/``
-R9   North and south pins on M5 would sit inside  medium   north and south pins on M7 over    floorplan check, top global
-     the banks                                             the centre                         route
-R10  Stage T strings the fifth lookup, the DTLB   medium   page-crossing load picked and its  placed timing of stage T at
-     and the strip wire into one cycle                     page + 1 registered in A; launch   ``TLB_ENTRIES`` 16 and 24
-                                                           registers at the strip centre
-R11  Hash aliasing in a random working set takes  medium   workload over contiguous pages,    ``test=workload`` figures and
-     the workload under 3.0 loads a cycle                  replays printed by cause           replay counts
-S1   Two line-crossing loads retrain two banks    high     one retrain owner picked by age    ``test=predict`` (two-bank
-     against each other with the holds in step,            sends a permission bit that        case), pipeline model with
-     and neither completes                                 retrains regardless of the hold    two banks
-S2   A younger faulting load retakes the only     high     the oldest refused page is         ``test=dtlb`` (starvation
-     DTLB miss slot every loop and starves an              recorded and requested first       case), message model
-     older load                                            when the slot frees
-S3   Fills requested before a core reset answer   high     the L2 and L2 TLB cancel this      ``test=reset_core``
-     new misses, break the miss handshake and              core's requests and answers during (handshake and one-request
-     refetch a line repeatedly                             its reset (interface rule)         checks), message model
-==== ============================================ ======== ================================== ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Two lines of one set with one hash, or two virtual addresses of one line, retrain each other at a fixed phase, and neither load completes.
+     - high
+     - A 16-cycle retrain hold in each set.
+     - ``test=predict`` (colliding lines, synonyms); pipeline model
+   * - R2
+     - A fill of a line whose hash another way of the set holds leaves two ways predicting, so a one-hot select returns another way's data.
+     - high
+     - The last beat clears every other way with its hash, and a fill wins over a retrain at the same edge.
+     - ``test=predict`` (colliding fill); one-hot assertion in ``l1d_bank``
+   * - R3
+     - The miss entry is freed at the last beat, so loads that read the old tags enter the line again and refetch a hot line.
+     - high
+     - The entry is marked filled and kept until the last beat has passed W. A miss on a filled entry replays.
+     - ``test=misses`` (hot line across its fill); message model
+   * - R4
+     - A fill's way needs the tag compare, which ends after the first write edge.
+     - medium
+     - The way is chosen in B1 from a compare of the fill tag and written at the B2 edge.
+     - ``test=misses`` (fill of a valid line); bank placement record
+   * - R5
+     - A synchronous reset does not reach gated registers, so the first load after reset can hit garbage.
+     - high
+     - The registered reset is ORed into every gate enable, and the minimum reset length covers every stage.
+     - ``test=reset_core``; gate simulation from random starts (open, needs the final netlist)
+   * - R6
+     - A fill cut by a core reset completes over an older line.
+     - high
+     - After a core reset, beats are dropped until a beat 0.
+     - ``test=reset_core`` (reset in each beat); message model
+   * - R7
+     - A faulting translation hangs the DTLB miss.
+     - high
+     - ``tlbfill_fault`` ends the miss and installs nothing.
+     - ``test=dtlb`` (fault, then a normal refill)
+   * - R8
+     - The bank estimate was mis-added, and the outline fits only the low figure.
+     - medium
+     - The outline is drawn from the first synthesis at 54%.
+     - First synthesis and bank floorplan records in ``runs/``
+   * - R9
+     - North and south pins on M5 would sit inside the banks.
+     - medium
+     - North and south pins on M7 over the centre.
+     - Floorplan check; top global route (open)
+   * - R10
+     - Stage T strings the fifth lookup, the DTLB and the strip wire into one cycle.
+     - medium
+     - The page-crossing load is picked and its page + 1 registered in A, and the launch registers sit at the strip centre.
+     - Placed timing of stage T at ``TLB_ENTRIES`` 12 and 24
+   * - R11
+     - Hash aliasing in a random working set takes the workload under 3.0 loads a cycle.
+     - medium
+     - The workload runs over contiguous pages, and the run prints its replays by cause.
+     - ``test=workload`` figures and replay counts
+   * - R12
+     - The top's own logic was planned at 20,000 cells. Five DTLB lookups over every entry, 64 miss queue line compares and one inverter for each QN-only scan flop give 36,610 at 12 entries.
+     - medium
+     - ``TLB_ENTRIES`` set to 12 and the planned size corrected, without padding or cutting function. The locked ceiling of 40,000 still holds.
+     - First synthesis record in ``runs/``
+   * - S1
+     - Two line-crossing loads retrain two banks against each other with the holds in step, and neither completes.
+     - high
+     - One retrain owner, picked by age, sends a permission bit that retrains regardless of the hold.
+     - ``test=predict`` (two-bank case); pipeline model with two banks
+   * - S2
+     - A younger faulting load retakes the only DTLB miss slot on every loop and starves an older load.
+     - high
+     - The oldest refused page is recorded and requested first when the slot frees.
+     - ``test=dtlb`` (starvation case); message model
+   * - S3
+     - Fills requested before a core reset answer new misses, break the miss handshake and refetch a line repeatedly.
+     - high
+     - The L2 and the L2 TLB cancel this core's requests and answers during its reset (interface rule).
+     - ``test=reset_core`` (handshake and one-request checks); message model

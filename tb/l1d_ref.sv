@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module l1d_ref #(
-    parameter int TLB_ENTRIES = 16,
+    parameter int TLB_ENTRIES = 12,
     parameter bit CHECK       = 1'b1
 ) (
     input  logic         clk,
