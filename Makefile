@@ -18,6 +18,7 @@ CORNERS  := ss tt ff
 
 -include model/model.mk
 -include tb/tb.mk
+-include ci.mk
 
 # ---- tool run ------------------------------------------------------
 
