@@ -38,6 +38,13 @@ foreach module $blocks {
 }
 # Modules below the top are found by name in the library folder.
 lappend slang_args -y $rtl_library --libext .v
+
+# Parameter study of the top, such as TLB_ENTRIES=24 for stage T timing
+if {[info exists ::env(TOP_PARAMETERS)]} {
+  foreach parameter $::env(TOP_PARAMETERS) {
+    lappend slang_args -G $parameter
+  }
+}
 read_slang {*}$slang_args $rtl_top_file
 hierarchy -check -top $design
 
