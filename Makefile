@@ -48,7 +48,7 @@ $(1)_SDC   := constraints/$(1).func.sdc
 
 # synthesis
 $$($(1)_DIR)/1_synth.sha256: FORCE
-	@scripts/stamp $$@ $(RTL) flow/common/kit.tcl flow/common/1_synth.tcl \
+	@STAMP_TEXT="$$(TOP_PARAMETERS)" scripts/stamp $$@ $(RTL) flow/common/kit.tcl flow/common/1_synth.tcl \
 	  scripts/merge_liberty.py $$($(1)_SETUP)
 
 $$($(1)_DIR)/1_synth.v $$($(1)_DIR)/1_synth.sync &: $$($(1)_DIR)/1_synth.sha256

@@ -70,6 +70,7 @@
       "+test=regs",
       "+test=reset_core",
       "+test=reset_reg",
+      "+test=ways",
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2"

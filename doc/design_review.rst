@@ -100,3 +100,13 @@ records in ``runs/``. The findings are listed in the following table.
      - high
      - The L2 and the L2 TLB cancel this core's requests and answers during its reset (interface rule).
      - ``test=reset_core`` (handshake and one-request checks); message model
+   * - R13
+     - With a replay loop that varies from 6 to 10 cycles, the pipeline model finds a load that replays without end despite the hold and the owner.
+     - high
+     - None yet. The rules are proved for a fixed loop of 8 cycles only. Open.
+     - Pipeline model, run ``pipeline_loop_6_10`` (fails as recorded)
+   * - R14
+     - An L2 TLB that answers before a waiting older load has looked up again leaves that load unrecorded, so a younger faulting load can still starve it.
+     - medium
+     - None yet. The record holds when the L2 TLB answers later than one replay loop. Open.
+     - Message model, run ``messages_fast_l2tlb`` (fails as recorded)

@@ -570,4 +570,42 @@ database, and the top timed again with the new views.
 12. Protocol model results
 ==========================
 
-This section is completed from the Murphi runs.
+Two Murphi models, run by ``make model`` with rumur on 4 threads, check the
+rules above at the smallest colliding size. The pipeline model has 2 ports, 2
+banks, 2 ways, 3 lines, 2 hashes, 2 beats and 2 miss entries, with
+line-crossing loads, synonyms, fills, the retrain hold, the retrain owner and
+its time-out. The message model has the miss and fill messages, core resets
+with the cancel rule and the DTLB miss slot with its refused-page record.
+
+The runs that must pass gave the following.
+
+=================== ============ ======= =====================================
+Run                 States       Seconds What it adds
+=================== ============ ======= =====================================
+pipeline            6,799,287    81      replay loop of 8 cycles
+pipeline_stale      4,153,224    54      a stale owner, time-out of 12 cycles
+messages            704,416      26      resets at any point
+=================== ============ ======= =====================================
+
+Each rule was also removed in its own run, and the model found the fault that
+the rule prevents: without the permission bit, two line-crossing loads replay
+without end (also with synonyms left out); without the hold, colliding lines
+replay without end; without the owner's time-out, a stale owner blocks
+retrains for good; freeing a miss entry at the last beat requests a held line
+again; without the cancel rule an old fill or refill answers a new request;
+without the refused-page record, an older load is starved of the DTLB miss
+slot.
+
+Two runs show limits of the rules as they stand, and both are open items.
+
+* With a replay loop that varies from 6 to 10 cycles from one replay to the
+  next, the pipeline model finds a load that replays without end. The hold and
+  the owner are proved only for a fixed loop of 8 cycles.
+* With an L2 TLB that answers before a waiting load has looked up the DTLB
+  again, the older load can still be starved, because it was never refused
+  and so never recorded. The record protects the older load only when the L2
+  TLB takes longer than one replay loop.
+
+The models leave out data values (a line is a name and a version), the
+pseudo-LRU tree (any valid way may be the victim), sizes beyond the ones named,
+the register port and the DTLB's round-robin pointer.

@@ -1083,6 +1083,13 @@ module l1d_ref #(
         return 1'b0;
     endfunction
 
+    function automatic int line_way(input logic [33:0] line);
+        for (int w = 0; w < 8; w++)
+            if (tag_valid[way_index(line[2:0], line[5:3], w)] &&
+                tag[way_index(line[2:0], line[5:3], w)] == line[33:6]) return w;
+        return -1;
+    endfunction
+
     function automatic logic page_held(input logic [35:0] vpn);
         logic [27:0] ppn;
         return tlb_lookup(vpn, ppn);

@@ -1275,7 +1275,7 @@ module l1d_tb;
             logic [7:0] base_age;
             base_age = 8'(250 + round * 3);
             for (int p = 0; p < 4; p++)
-                push_aged(p, va_of(PAGE_PLAIN, (p * 8 + round) % 32 & ~7 | round % 8, 0), 3,
+                push_aged(p, va_of(PAGE_PLAIN, p * 8 + round, 0), 3,
                           base_age + 8'((3 - p + round) % 4));
             drain(2000);
         end
@@ -1367,10 +1367,10 @@ module l1d_tb;
     // ======================================================================
 
     task automatic alternate(input logic [47:0] first, input logic [47:0] second, input int gap,
-                             input int ports);
+                             input int port);
         push(0, first, 3, 1'b0);
         if (gap > 0) tick(gap);
-        push(ports, second, 3, 1'b0);
+        push(port, second, 3, 1'b0);
         drain(3000);
     endtask
 
@@ -1921,6 +1921,172 @@ module l1d_tb;
     endtask
 
     // ======================================================================
+    // Test: ways
+    // ======================================================================
+
+    localparam logic [35:0] PAGE_ALIAS = 36'h0_0004_0030;
+
+    task automatic warm_full_sets(input logic [35:0] homes [8]);
+        miss_ready_pct = 100;
+        fill_gap_pct   = 0;
+        l2_latency_min = 2;
+        l2_latency_max = 6;
+        for (int page = 0; page < 8; page++)
+            for (int line = 0; line < 64; line++)
+                push(line % 4, va_of(homes[page], line, 0), 3, 1'b0);
+        drain(20000);
+        miss_ready_pct = 70;
+        fill_gap_pct   = 20;
+        l2_latency_min = 4;
+        l2_latency_max = 30;
+    endtask
+
+    // A load to every line that the set holds, to show which one was evicted
+    task automatic load_set(input logic [47:0] va);
+        int count;
+        count = 0;
+        for (int page = 0; page < 15; page++) begin
+            logic [47:0] line_va;
+            line_va = va_of(PAGE_WORK + 36'(page), va[11:6], 32);
+            if (u_ref.line_way(line_of(line_va)) < 0) continue;
+            push(count % 4, line_va, 3, 1'b0);
+            count++;
+            if (count % 4 == 0) tick(1);
+        end
+    endtask
+
+    task automatic test_ways();
+        logic [35:0] homes [8];
+        logic [35:0] aliases [8];
+        logic [35:0] spare;
+        for (int k = 0; k < 8; k++) begin
+            homes[k]   = PAGE_WORK + 36'(k);
+            aliases[k] = PAGE_ALIAS + 36'(k);
+            map_page(aliases[k], page_ppn(homes[k]));
+        end
+
+        // Page k lands in way k of every set
+        warm_full_sets(homes);
+
+        // retrain every way of every set, through the alias and back
+        for (int k = 0; k < 8; k++)
+            for (int pass = 0; pass < 2; pass++) begin
+                for (int line = 0; line < 64; line++) begin
+                    push(line % 4, va_of(pass == 0 ? aliases[k] : homes[k], line, 8), 3, 1'b0);
+                    if (line % 4 == 3) tick(1);
+                end
+                drain(4000);
+                tick(20);
+            end
+
+        // A retrain at r, then a mispredict of another load at r + 16
+        // (held) or r + 17 (written), in every set of every bank.
+        replay_min = 8;
+        replay_max = 8;
+        for (int set = 0; set < 8; set++)
+            for (int group = 0; group < 2; group++)
+                for (int late = 4; late < 6; late++) begin
+                    for (int p = 0; p < 4; p++)
+                        push(p, va_of(aliases[0], set * 8 + group * 4 + p, 0), 3, 1'b0);
+                    tick(12 + late);
+                    for (int p = 0; p < 4; p++)
+                        push(p, va_of(homes[0], set * 8 + group * 4 + p, 16), 3, 1'b0);
+                    drain(2000);
+                    tick(20);
+                end
+        replay_min = 1;
+        replay_max = 6;
+
+        // victims: shape the trees with hits, then a new page through every set
+        for (int i = 0; i < 300; i++) begin
+            push(i % 4, va_of(homes[$urandom_range(0, 7)], $urandom_range(0, 63), 0), 3, 1'b0);
+            if (i % 4 == 3) tick(1);
+        end
+        drain(4000);
+        for (int line = 0; line < 64; line++) begin
+            push(line % 4, va_of(PAGE_WORK + 36'd8, line, 0), 3, 1'b0);
+            if (line % 4 == 3) tick(1);
+        end
+        drain(20000);
+        for (int line = 0; line < 64; line++) begin
+            load_set(va_of(PAGE_WORK, line, 0));
+            if (line % 8 == 7) drain(4000);
+        end
+
+        // refill of a line already valid, in every way of every bank
+        for (int way = 0; way < 8; way++) begin
+            logic [47:0] refilled [8];
+            for (int bank = 0; bank < 8; bank++) begin
+                logic found;
+                found = 1'b0;
+                refilled[bank] = '0;
+                for (int page = 0; page < 10 && !found; page++)
+                    for (int set = 0; set < 8 && !found; set++) begin
+                        refilled[bank] = va_of(PAGE_WORK + 36'(page), set * 8 + bank, 0);
+                        if (u_ref.line_way(line_of(refilled[bank])) == way) found = 1'b1;
+                    end
+                if (found) prefetch(refilled[bank]);
+                else refilled[bank] = '0;
+            end
+            drain(2000);
+            for (int bank = 0; bank < 8; bank++)
+                if (refilled[bank] != '0) load_set(refilled[bank]);
+            drain(4000);
+        end
+
+        // Hits between two fills of a set steer its victim, so a tree that
+        // the first fill keeps writing shows in which line the second evicts.
+        for (int set = 0; set < 8; set++) begin
+            for (int bank = 0; bank < 8; bank++) prefetch(va_of(PAGE_WORK + 36'd13, set * 8 + bank, 0));
+            drain(2000);
+            for (int bank = 0; bank < 8; bank++) begin
+                int first_way;
+                logic found;
+                first_way = u_ref.line_way(line_of(va_of(PAGE_WORK + 36'd13, set * 8 + bank, 0)));
+                found = 1'b0;
+                for (int page = 0; page < 10 && !found; page++) begin
+                    logic [47:0] va;
+                    int way;
+                    va  = va_of(PAGE_WORK + 36'(page), set * 8 + bank, 0);
+                    way = u_ref.line_way(line_of(va));
+                    if (way >= 0 && (way < 4) != (first_way < 4)) begin
+                        push(bank % 4, va, 3, 1'b0);
+                        found = 1'b1;
+                    end
+                end
+            end
+            drain(2000);
+            for (int bank = 0; bank < 8; bank++) prefetch(va_of(PAGE_WORK + 36'd14, set * 8 + bank, 0));
+            drain(2000);
+            for (int bank = 0; bank < 8; bank++) load_set(va_of(PAGE_WORK, set * 8 + bank, 0));
+            drain(4000);
+        end
+
+        // Eight lines wait in the miss queue while every port and half
+        // misses on each of them, so every entry meets every position.
+        spare = PAGE_WORK + 36'd12;
+        for (int t = 0; t < 8; t++) push(t % 4, va_of(spare, 8 + 2 * t, 0), 3, 1'b0);
+        drain(4000);
+        miss_ready_pct = 0;
+        for (int t = 0; t < 8; t++) begin
+            push(0, va_of(spare, 9 + 2 * t, 0), 3, 1'b0);
+            tick(2);
+        end
+        tick(30);
+        for (int round = 0; round < 3; round++)
+            for (int t = 0; t < 8; t++) begin
+                for (int p = 0; p < 4; p++) begin
+                    push(p, va_of(spare, 9 + 2 * t, 8 * p), 3, 1'b1);
+                    push(p, va_of(spare, 8 + 2 * t, 60), 3, 1'b0);
+                end
+                tick(4);
+            end
+        tick(100);
+        miss_ready_pct = 70;
+        drain(8000);
+    endtask
+
+    // ======================================================================
     // Test: workload
     // ======================================================================
 
@@ -2056,6 +2222,7 @@ module l1d_tb;
             "regs":       test_regs();
             "reset_core": test_reset_core();
             "reset_reg":  test_reset_reg();
+            "ways":       test_ways();
             "workload":   test_workload();
             "random":     test_random();
             default:      error($sformatf("unknown test %s", test_name));

@@ -118,11 +118,12 @@ proc scan_clock_root {inst} {
 
 # ---- stitching -----------------------------------------------------
 
-# Chains are shared out among the clock domains by flop count, cut into
-# vertical stripes, and run as a snake through rows of 2 um inside each
-# stripe, so a chain stays local and ends in its own domain.
+# Each clock domain gets its own chains. Every smaller domain takes the
+# fewest chains that keep it under the length limit, from the end of the
+# list, and the largest takes the first ones. A domain's flops are cut into
+# vertical stripes, one a chain, and each chain snakes through rows of
+# 2 um in its stripe, so it stays local.
 proc scan_stitch {chains max_length buffer_cell} {
-  set db    [ord::get_db]
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
 

@@ -20,8 +20,37 @@ write_timing_model -library_name ${design}_$corner -cell_name $design \
   $out/views/${design}_$corner.lib.tmp
 file rename -force $out/views/${design}_$corner.lib.tmp $out/views/${design}_$corner.lib
 
-# Layers under the top's routing are blocked whole over the block.
+# Layers up to the block's own top routing layer are blocked whole. Above
+# it the block has supply straps only, which the abstract already holds
+# as pins, so those layers stay open for the top's routing.
 if {$corner eq [lindex $view_corners 0]} {
   write_abstract_lef -bloat_occupied_layers $out/views/$design.lef.tmp
-  file rename -force $out/views/$design.lef.tmp $out/views/$design.lef
+
+  set tech [[ord::get_db] getTech]
+  set top_level [[$tech findLayer $route_top_layer] getRoutingLevel]
+  set handle [open $out/views/$design.lef.tmp]
+  set lines [split [read $handle] \n]
+  close $handle
+
+  set kept {}
+  set in_obs 0
+  set drop 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set drop 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+      set layer [$tech findLayer $name]
+      set drop [expr {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level}]
+    }
+    if {!($in_obs && $drop)} {
+      lappend kept $line
+    }
+  }
+  set handle [open $out/views/$design.lef w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+  file delete $out/views/$design.lef.tmp
 }

@@ -11,6 +11,19 @@ set_voltage_domain -power VDD -ground VSS
 
 # ---- core grid -----------------------------------------------------
 
+# The bank abstract leaves M6 open for signals, but the strip's M6
+# straps must stop at the banks, whose own M6 straps are their supply
+# pins. Temporary M6 obstructions over the banks keep pdngen off them.
+set fences {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set box [$inst getBBox]
+    lappend fences [odb::dbObstruction_create [ord::get_db_block] \
+      [[[ord::get_db] getTech] findLayer M6] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # The strip gets the bank's own grid (rails, M5 and M6). M7 to M9 span
 # the die, over the banks too, and M9 carries the supply pins.
 define_pdn_grid -name core -pins $pdn_pin_layer
@@ -37,3 +50,7 @@ define_pdn_grid -name banks -macro -cells $bank_master -halo {0 0 0 0}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen
+
+foreach fence $fences {
+  odb::dbObstruction_destroy $fence
+}

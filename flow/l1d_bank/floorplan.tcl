@@ -17,18 +17,15 @@ set outline_area [expr {($cell_area + $sram_area_um2) / $utilization}]
 set die_width    [expr {ceil(sqrt($outline_area / $aspect_ratio) / $width_step) * $width_step}]
 set die_height   [expr {ceil($outline_area / $die_width / $height_step) * $height_step}]
 
-# One row and four sites of margin, so the core stays near the outline
-set margin_x 0.216
-set margin_y 0.27
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
+  -core_area [list $core_margin_x $core_margin_y \
+                   [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]] \
   -site      $kit_site
 source $kit_dir/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
 set core_llx [expr {double([$core xMin]) / $units}]
-set core_lly [expr {double([$core yMin]) / $units}]
 set core_urx [expr {double([$core xMax]) / $units}]
 set core_ury [expr {double([$core yMax]) / $units}]
 

@@ -50,7 +50,8 @@ set sram_master     fakeram_256x64
 set sram_area_um2   1404.0
 set utilization     0.54
 set aspect_ratio    1.45
-set core_margin_um  0.54
+set core_margin_x   0.216
+set core_margin_y   0.27
 set macro_halo_um   2.0
 
 # Pins sit on the south (short) edge, vertical layer first.
