@@ -23,7 +23,7 @@ const
 
   HOLD_CYCLES    : 16;
   OWNER_TIMEOUT  : 32;
-  FILL_WAIT      : 2;
+  FILL_WAIT      : 4;
   FILL_GAP       : 1;
   ISSUES         : 1;
 
@@ -60,7 +60,7 @@ type
   hold_t    : 0 .. HOLD_CYCLES;
   timer_t   : 0 .. OWNER_TIMEOUT;
   loop_t    : LOOP_MIN .. LOOP_MAX;
-  delay_t   : 0 .. LOOP_MAX - 4;
+  delay_t   : 0 .. LOOP_MAX - 3;
   slot_t    : 0 .. 3;
   wait_t    : 0 .. FILL_WAIT;
   gap_t     : 0 .. FILL_GAP;
@@ -68,7 +68,7 @@ type
   issue_t   : 0 .. ISSUES;
 
   shape_t   : enum { LOW, CROSS };
-  stage_t   : enum { IDLE, LOOP, B1, B2, B3, W };
+  stage_t   : enum { IDLE, LOOP, B1, B2, B3 };
   result_t  : enum { HIT, MISPREDICT, MISS };
   outcome_t : enum { DONE, REPLAY, MISPREDICTED };
   state_t   : enum { FREE, PENDING, FILLING, FILLED };
@@ -141,7 +141,7 @@ var
   warm       : boolean;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
 
 function uses(shape : shape_t; b : bank_t) : boolean;
@@ -278,7 +278,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- W outcome and miss queue
+-- Outcome and miss queue, in the cycle that ends at the W edge
 -- ----------------------------------------------------------------------------
 
 procedure writeback(p : port_t; var allocs : alloc_t; var outcome : outcome_t);
@@ -393,26 +393,22 @@ end;
 -- Preload
 -- ----------------------------------------------------------------------------
 
--- Any legal table contents before the first load. An invalid way may keep a
--- prediction, as after a fill's beat 0.
-ruleset b : bank_t; w : way_t; valid : boolean; line : line_t;
-        pvalid : boolean; hash : hash_t do
+-- Any legal table contents before the first load
+ruleset b : bank_t; w : way_t; line : line_t; pvalid : boolean;
+        hash : hash_t do
   rule "preload"
     warm
-    & !bank[b].way[w].valid & !bank[b].way[w].pvalid
-    & (valid | pvalid)
-    & !(valid & holds(b, line))
+    & !bank[b].way[w].valid
+    & !holds(b, line)
     & !(pvalid & exists u : way_t do
           bank[b].way[u].pvalid & bank[b].way[u].phash = hash
         end)
   ==>
   begin
-    if valid then
-      bank[b].way[w].valid := true;
-      bank[b].way[w].tag := line;
-      for c : chunk_t do
-        bank[b].way[w].data[c] := line;
-      end;
+    bank[b].way[w].valid := true;
+    bank[b].way[w].tag := line;
+    for c : chunk_t do
+      bank[b].way[w].data[c] := line;
     end;
     if pvalid then
       bank[b].way[w].pvalid := true;
@@ -488,7 +484,7 @@ end;
 ruleset p : port_t; loop : loop_t do
   rule "replay loop"
     LOOP_MIN < LOOP_MAX
-    & port[p].stage = W
+    & port[p].stage = B3
     & isundefined(port[p].loop)
   ==>
   begin
@@ -517,12 +513,18 @@ ruleset e : entry_t; pick : way_t do
   end;
 end;
 
+-- The last beat marks its entry filled as it is launched. The entry is freed
+-- at the beat's own W edge, after every load that read the old tags.
 rule "fill beat"
   !beat & filling
 ==>
 begin
   beat := true;
   undefine fillgap;
+  if KEEP_FILLED & fillnext = BEATS - 1 then
+    mq[fillentry].state := FILLED;
+    mq[fillentry].slot := 3;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -539,7 +541,7 @@ rule "clock"
         end)
   & !(!beat & filling & fillgap = FILL_GAP)
   & forall p : port_t do
-      LOOP_MIN = LOOP_MAX | port[p].stage != W | !isundefined(port[p].loop)
+      LOOP_MIN = LOOP_MAX | port[p].stage != B3 | !isundefined(port[p].loop)
     end
 ==>
 var
@@ -554,7 +556,9 @@ var
   done      : boolean;
   cand      : boolean;
   candage   : age_t;
+  take      : boolean;
   lastbeat  : boolean;
+  firstbeat : boolean;
   beatbank  : bank_t;
   line      : line_t;
   hash      : hash_t;
@@ -621,14 +625,14 @@ begin
     end;
   end;
 
-  -- W, oldest load first
+  -- W work, oldest load first
   allocs := 0;
   wrote := false;
   done := false;
   cand := false;
   for a : age_t do
     for p : port_t do
-      if port[p].stage = W & port[p].age = a then
+      if port[p].stage = B3 & port[p].age = a then
         writeback(p, allocs, outcome[p]);
         if owner & ownerage = a then
           wrote := true;
@@ -644,7 +648,9 @@ begin
     end;
   end;
 
-  -- Retrain owner
+  -- Retrain owner. A load that is younger than an owner cleared at this
+  -- edge does not replace it.
+  take := cand & (!owner | candage < ownerage);
   if owner then
     if done then
       owner := false;
@@ -656,7 +662,7 @@ begin
       ownertimer := ownertimer + 1;
     end;
   end;
-  if cand & (!owner | candage < ownerage) then
+  if take then
     owner := true;
     ownerage := candage;
     ownertimer := 0;
@@ -683,7 +689,9 @@ begin
 
   -- Fill beat writes at the B2 edge
   lastbeat := false;
+  firstbeat := false;
   if beat then
+    firstbeat := fillnext = 0;
     line := mq[fillentry].line;
     hash := mq[fillentry].hash;
     if fillnext = 0 then
@@ -692,6 +700,8 @@ begin
       bank[beatbank].way[fillw].valid := false;
       undefine bank[beatbank].way[fillw].tag;
       undefine bank[beatbank].way[fillw].data;
+      bank[beatbank].way[fillw].pvalid := false;
+      undefine bank[beatbank].way[fillw].phash;
     else
       fillw := bank[beatbank].fillway;
     end;
@@ -712,10 +722,7 @@ begin
       bank[beatbank].way[fillw].phash := hash;
       undefine bank[beatbank].fillway;
 
-      if KEEP_FILLED then
-        mq[fillentry].state := FILLED;
-        mq[fillentry].slot := 3;
-      else
+      if !KEEP_FILLED then
         undefine mq[fillentry];
         mq[fillentry].state := FREE;
       end;
@@ -732,7 +739,8 @@ begin
     fillgap := fillgap + 1;
   end;
 
-  -- Retrain writes at the B3 edge, dropped under a last fill beat
+  -- Retrain writes at the B3 edge. A last fill beat in the set drops the
+  -- retrain, and a way cleared by beat 0 at the same edge stays cleared.
   for b : bank_t do
     if bank[b].hold > 0 then
       bank[b].hold := bank[b].hold - 1;
@@ -746,8 +754,10 @@ begin
           undefine bank[b].way[w].phash;
         end;
       end;
-      bank[b].way[v].pvalid := true;
-      bank[b].way[v].phash := h;
+      if !(firstbeat & beatbank = b & bank[b].fillway = v) then
+        bank[b].way[v].pvalid := true;
+        bank[b].way[v].phash := h;
+      end;
       bank[b].hold := HOLD_CYCLES;
     end;
   end;
@@ -768,8 +778,6 @@ begin
     case B2:
       port[p].stage := B3;
     case B3:
-      port[p].stage := W;
-    case W:
       if outcome[p] = DONE then
         clear_load(p);
       else
@@ -782,7 +790,7 @@ begin
         port[p].replays := port[p].replays + 1;
         clear_pass(p);
         port[p].stage := LOOP;
-        port[p].delay := loop - 4;
+        port[p].delay := loop - 3;
       end;
     end;
   end;
@@ -810,6 +818,13 @@ invariant "prediction is at most one-hot"
         u = w | !bank[b].way[w].pvalid | !bank[b].way[u].pvalid
         | bank[b].way[w].phash != bank[b].way[u].phash
       end
+    end
+  end;
+
+invariant "an invalid way predicts nothing"
+  forall b : bank_t do
+    forall w : way_t do
+      bank[b].way[w].valid | !bank[b].way[w].pvalid
     end
   end;
 

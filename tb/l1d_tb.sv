@@ -672,6 +672,7 @@ module l1d_tb;
     int      miss_ready_pct;
     int      fill_gap_pct;
     int      last_beat_gap;
+    int      first_beat_gap;
     int      l2_latency_min;
     int      l2_latency_max;
     longint  fills_done;
@@ -687,6 +688,7 @@ module l1d_tb;
         miss_ready_pct = 70;
         fill_gap_pct   = 20;
         last_beat_gap  = 0;
+        first_beat_gap = 0;
         l2_latency_min = 4;
         l2_latency_max = 30;
         fills_done     = 0;
@@ -785,6 +787,7 @@ module l1d_tb;
                     end
                     if ($urandom_range(0, 99) < fill_gap_pct) fill_gap = $urandom_range(1, 4);
                     if (fill_next_beat == 3 && last_beat_gap > 0) fill_gap = last_beat_gap;
+                    if (fill_next_beat == 1 && first_beat_gap > 0) fill_gap = first_beat_gap;
                 end
             end
         end
@@ -1419,11 +1422,34 @@ module l1d_tb;
             push(0, va_of(PAGE_B, 0, 0), 3, 1'b0);
             drain(2000);
             tick(20);
-            push(0, va_of(PAGE_A, 0, 60), 3, 1'b0);
+            push(round % 2, va_of(PAGE_A, 0, 60), 3, 1'b0);
             if (round % 3 != 0) tick(round % 3);
-            push(1, va_of(PAGE_B, 0, 60), 3, 1'b0);
+            push(1 - round % 2, va_of(PAGE_B, 0, 60), 3, 1'b0);
             drain(3000);
         end
+
+        // Two loads mispredict at one edge in sets that another load has
+        // just retrained. Only the older one owns the retrain permission, so
+        // only its replay retrains inside the hold.
+        replay_min = 2;
+        replay_max = 2;
+        for (int first = 0; first < 4; first++)
+            for (int second = 0; second < 4; second++) begin
+                logic [7:0] base;
+                if (first == second) continue;
+                push(0, va_of(PAGE_A, 1, 0), 3, 1'b0);
+                push(1, va_of(PAGE_A, 3, 0), 3, 1'b0);
+                drain(2000);
+                tick(20);
+                base = next_age + 8'd40;
+                push_aged(0, va_of(PAGE_SYN, 1, 8), 3, base + 8'd10);
+                push_aged(1, va_of(PAGE_SYN, 3, 8), 3, base + 8'd11);
+                tick(2);
+                push_aged(first, va_of(PAGE_A, 1, 16), 3, base);
+                push_aged(second, va_of(PAGE_A, 3, 16), 3, base + 8'd1);
+                drain(3000);
+                tick(20);
+            end
 
         // A retrain, then a hit, written at the edge of a fill's last beat
         // to the same set; the sweep places the load's B3 edge on it.
@@ -1500,6 +1526,29 @@ module l1d_tb;
             for (int p = 0; p < 4; p++) push(p, va_of(page, 8 + round * 5 + p, 0), 3, 1'b0);
             tick(1);
             push(0, va_of(page, 30 + round * 2, 60), 3, 1'b0);
+            drain(4000);
+        end
+
+        // Three or more new lines at one edge, from several ports and halves.
+        // Port p crosses from bank 2p to 2p + 1, so no two ports share a bank.
+        for (int pattern = 0; pattern < 24; pattern++) begin
+            logic [35:0] fresh;
+            int set;
+            int kind [4];
+            int lines;
+            fresh = page + 36'(40 + pattern / 7);
+            set   = 1 + pattern % 7;
+            warm(fresh, 0, 1);
+            do begin
+                lines = 0;
+                for (int p = 0; p < 4; p++) begin
+                    kind[p] = $urandom_range(0, 2);
+                    lines += kind[p];
+                end
+            end while (lines < 3);
+            for (int p = 0; p < 4; p++)
+                if (kind[p] != 0)
+                    push(p, va_of(fresh, set * 8 + 2 * p, kind[p] == 2 ? 60 : 0), 3, 1'b0);
             drain(4000);
         end
 
@@ -2061,6 +2110,85 @@ module l1d_tb;
             for (int bank = 0; bank < 8; bank++) load_set(va_of(PAGE_WORK, set * 8 + bank, 0));
             drain(4000);
         end
+
+        // Loads to every line of a set while its victim is refilled, between
+        // the clear at beat 0 and the write of beat 1
+        first_beat_gap = 12;
+        for (int bank = 0; bank < 8; bank++)
+            for (int round = 0; round < 2; round++) begin
+                int set;
+                set = (bank + 3 * round) % 8;
+                prefetch(va_of(PAGE_WORK + 36'(10 + round), set * 8 + bank, 0));
+                tick(3);
+                for (int page = 0; page < 16; page++) begin
+                    logic [47:0] va;
+                    va = va_of(PAGE_WORK + 36'(page), set * 8 + bank, 16);
+                    if (page == 10 + round || u_ref.line_way(line_of(va)) < 0) continue;
+                    push(0, va, 3, 1'b0);
+                    tick(1);
+                end
+                drain(3000);
+            end
+        first_beat_gap = 0;
+
+        // A request that reaches B1 at the edge of a retrain sees it, and one
+        // an edge earlier does not.
+        for (int set = 0; set < 8; set++)
+            for (int early = 0; early < 2; early++)
+                for (int direction = 0; direction < 2; direction++) begin
+                    logic [35:0] page;
+                    page = direction == 0 ? aliases[set] : homes[set];
+                    for (int group = 0; group < 2; group++) begin
+                        for (int p = 0; p < 4; p++)
+                            push(p, va_of(page, set * 8 + group * 4 + p, 0), 3, 1'b0);
+                        tick(early ? 1 : 2);
+                        for (int p = 0; p < 4; p++)
+                            push(p, va_of(page, set * 8 + group * 4 + p, 8), 3, 1'b0);
+                        tick(early ? 1 : 0);
+                    end
+                    drain(2000);
+                    tick(20);
+                end
+
+        // A retrain that takes over another way's hash clears that way, in
+        // every way of every set. Page crossed[k] reaches the frame of home
+        // k + 1 through the hash of home k.
+        for (int k = 0; k < 8; k++) begin
+            logic [35:0] crossed;
+            crossed = 36'h0_0005_0040 | 36'((8 + k) ^ 1);
+            map_page(crossed, page_ppn(homes[(k + 1) % 8]));
+            for (int pass = 0; pass < 3; pass++) begin
+                logic [35:0] page;
+                page = pass == 0 ? crossed : pass == 1 ? homes[k] : homes[(k + 1) % 8];
+                for (int line = 0; line < 64; line++) begin
+                    push(line % 4, va_of(page, line, 40), 3, 1'b0);
+                    if (line % 4 == 3) tick(1);
+                end
+                drain(4000);
+                tick(20);
+            end
+        end
+
+        // A full queue of lines from eight pages, then loads on every port and
+        // half that miss other lines of those pages: each must replay.
+        for (int t = 0; t < 8; t++) push(t % 4, va_of(PAGE_WORK + 36'(16 + t), 19, 0), 3, 1'b0);
+        drain(4000);
+        miss_ready_pct = 0;
+        for (int t = 0; t < 8; t++) begin
+            push(0, va_of(PAGE_WORK + 36'(16 + t), 9, 0), 3, 1'b0);
+            tick(1);
+        end
+        tick(20);
+        for (int t = 0; t < 8; t++) begin
+            for (int p = 0; p < 4; p++) begin
+                push(p, va_of(PAGE_WORK + 36'(16 + t), 20, 8 * p), 3, 1'b0);
+                push(p, va_of(PAGE_WORK + 36'(16 + t), 19, 60), 3, 1'b0);
+            end
+            tick(3);
+        end
+        tick(60);
+        miss_ready_pct = 70;
+        drain(8000);
 
         // Eight lines wait in the miss queue while every port and half
         // misses on each of them, so every entry meets every position.
