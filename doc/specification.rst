@@ -582,9 +582,9 @@ The runs that must pass gave the following.
 =================== ============ ======= =====================================
 Run                 States       Seconds What it adds
 =================== ============ ======= =====================================
-pipeline            6,799,287    81      replay loop of 8 cycles
-pipeline_stale      4,153,224    54      a stale owner, time-out of 12 cycles
-messages            704,416      26      resets at any point
+pipeline            3,929,303    50      replay loop of 8 cycles
+pipeline_stale      3,374,784    45      a stale owner, time-out of 12 cycles
+messages            704,416      31      resets at any point
 =================== ============ ======= =====================================
 
 Each rule was also removed in its own run, and the model found the fault that
