@@ -199,10 +199,14 @@ Two lines of one set with the same hash, or two virtual addresses of one line,
 would retrain each other forever. After a retrain written at edge r, the set
 therefore makes no other retrain at edges r + 1 to r + 16. A request that
 mispredicts in that window is answered as a mispredict and retrains nothing.
-The hold covers the replay loop, because the core issues a replayed load again
-at most 12 cycles after its writeback, so it is back in B1 at most 18 cycles
-after its earlier B1 and reads its own retrain before any other load can undo
-it.
+The hold covers a replay loop that is the same on every replay. With a fixed
+loop of 8 cycles from one B1 to the next, the pipeline model shows that every
+load completes. With a loop that varies from one replay to the next by 6 to
+10 cycles, it finds a load that replays without end (section 12), so the
+rules are not yet proved for the 12-cycle re-issue window that the interface
+allows. A candidate rule (while an owner is valid, only requests with
+``req_force`` retrain) passed the model for loops of 6 to 10 and 8 to 18
+cycles, and is not yet in the design.
 
 Two line-crossing loads can still retrain two banks against each other, each
 load hitting in one bank and mispredicting in the other, with the holds in
