@@ -125,7 +125,7 @@ var
   port       : array [port_t] of load_r;
   mq         : array [entry_t] of entry_r;
 
-  -- Fill in progress and the beat waiting at T
+  -- Fill in progress and the beat entering B1
   filling    : boolean;
   fillentry  : entry_t;
   fillnext   : chunk_t;
@@ -513,7 +513,7 @@ ruleset e : entry_t; pick : way_t do
   end;
 end;
 
--- The last beat marks its entry filled as it is launched. The entry is freed
+-- The last beat marks its entry filled before it reaches B1. The entry is freed
 -- at the beat's own W edge, after every load that read the old tags.
 rule "fill beat"
   !beat & filling

@@ -231,8 +231,7 @@ module l1d_ref #(
     int           up_edges;
     logic         reset_seen;
     logic         checking;
-    logic         fill_ready_checked;
-    logic         tlbfill_ready_low;
+    logic         readies_checked;
     logic [3:0]   wb_either;
     longint       outcome_count [8];
     longint       event_count [24];
@@ -243,6 +242,7 @@ module l1d_ref #(
         down_edges  = 0;
         up_edges    = 0;
         checking    = 1'b0;
+        readies_checked = 1'b0;
         reset_seen  = 1'b0;
         errors      = 0;
         conflicts   = 0;
@@ -410,10 +410,6 @@ module l1d_ref #(
             fail($sformatf("tlbreq expected v%0b vpn %h, seen v%0b vpn %h", exp_tlbreq_valid,
                  exp_tlbreq_vpn, dut_tlbreq_valid, dut_tlbreq_vpn));
 
-        if (fill_ready_checked && dut_fill_ready != exp_fill_ready)
-            fail($sformatf("fill_ready expected %0b", exp_fill_ready));
-        if (tlbfill_ready_low && dut_tlbfill_ready)
-            fail("tlbfill_ready high in reset");
 
         // Miss requests may leave in any order, so every offer is matched
         // against the entries that have not been sent yet.
@@ -937,15 +933,20 @@ module l1d_ref #(
         edge_count++;
         if (CHECK && checking) compare_outputs();
 
+        // Both readies are the inverse of the registered core reset
+        if (CHECK && readies_checked && (dut_fill_ready != exp_fill_ready ||
+                                         dut_tlbfill_ready != exp_fill_ready))
+            fail($sformatf("fill_ready %0b and tlbfill_ready %0b, expected %0b", dut_fill_ready,
+                 dut_tlbfill_ready, exp_fill_ready));
+
         if (!rst_n) begin
             down_edges++;
             up_edges   = 0;
             reset_seen = 1'b1;
             clear_state();
-            checking           = down_edges >= 2;
-            fill_ready_checked = 1'b1;
-            exp_fill_ready     = 1'b0;
-            tlbfill_ready_low  = 1'b1;
+            checking        = down_edges >= 2;
+            readies_checked = 1'b1;
+            exp_fill_ready  = 1'b0;
         end else if (!reset_seen) begin
             checking = 1'b0;
         end else begin
@@ -1052,10 +1053,8 @@ module l1d_ref #(
             refill_fault = tlbfill_fault;
 
             // expected readiness after this edge
-            checking           = 1'b1;
-            fill_ready_checked = up_edges != 3;
-            exp_fill_ready     = up_edges >= 3;
-            tlbfill_ready_low  = up_edges < 3;
+            checking       = 1'b1;
+            exp_fill_ready = up_edges >= 3;
         end
     end
 

@@ -1207,6 +1207,22 @@ module l1d_tb;
         tick(8);
     endtask
 
+    // wait for the issued loads alone, with the miss queue left as it is
+    task automatic drain_loads(input int limit);
+        int waited;
+        waited = 0;
+        while (waited < limit) begin
+            logic busy;
+            busy = 1'b0;
+            for (int p = 0; p < 4; p++) if (new_loads[p].size() != 0) busy = 1'b1;
+            for (int a = 0; a < 256; a++)
+                if (load_state[a] == FLIGHT || load_state[a] == REPLAY) busy = 1'b1;
+            if (!busy) break;
+            tick(1);
+            waited++;
+        end
+    endtask
+
     task automatic core_reset(input int length);
         rst_n = 1'b0;
         tick(length);
@@ -1529,27 +1545,35 @@ module l1d_tb;
             drain(4000);
         end
 
-        // Three or more new lines at one edge, from several ports and halves.
-        // Port p crosses from bank 2p to 2p + 1, so no two ports share a bank.
-        for (int pattern = 0; pattern < 24; pattern++) begin
-            logic [35:0] fresh;
-            int set;
-            int kind [4];
-            int lines;
-            fresh = page + 36'(40 + pattern / 7);
-            set   = 1 + pattern % 7;
-            warm(fresh, 0, 1);
-            do begin
-                lines = 0;
-                for (int p = 0; p < 4; p++) begin
-                    kind[p] = $urandom_range(0, 2);
-                    lines += kind[p];
-                end
-            end while (lines < 3);
-            for (int p = 0; p < 4; p++)
-                if (kind[p] != 0)
-                    push(p, va_of(fresh, set * 8 + 2 * p, kind[p] == 2 ? 60 : 0), 3, 1'b0);
-            drain(4000);
+        // Three new lines at one edge at every choice of positions (port,
+        // then half), so the third always meets exactly two before it. Port p
+        // crosses from bank 2p to 2p + 1, so no two ports share a bank, and a
+        // new high half alone has its low line cached first.
+        begin
+            int index;
+            index = 0;
+            for (int a = 0; a < 8; a++)
+                for (int b = a + 1; b < 8; b++)
+                    for (int c = b + 1; c < 8; c++) begin
+                        logic [35:0] fresh;
+                        logic [7:0]  wanted;
+                        int set;
+                        fresh  = page + 36'(40 + index / 7);
+                        set    = 1 + index % 7;
+                        wanted = (8'd1 << a) | (8'd1 << b) | (8'd1 << c);
+                        if (index % 7 == 0) warm(fresh, 0, 1);
+                        for (int p = 0; p < 4; p++)
+                            if (!wanted[2 * p] && wanted[2 * p + 1])
+                                push(p, va_of(fresh, set * 8 + 2 * p, 0), 3, 1'b0);
+                        drain(4000);
+                        for (int p = 0; p < 4; p++)
+                            if (wanted[2 * p + 1])
+                                push(p, va_of(fresh, set * 8 + 2 * p, 60), 3, 1'b0);
+                            else if (wanted[2 * p])
+                                push(p, va_of(fresh, set * 8 + 2 * p, 0), 3, 1'b0);
+                        drain(4000);
+                        index++;
+                    end
         end
 
         // a hot line loaded every cycle across its own fill
@@ -2169,24 +2193,65 @@ module l1d_tb;
             end
         end
 
+        // A retrain and the last beat of a fill that carries the same hash,
+        // one set, at edges around each other: the retrained way must end up
+        // cleared or dropped exactly as the later write says.
+        last_beat_gap = 3;
+        fill_gap_pct  = 0;
+        for (int bank = 0; bank < 8; bank++)
+            for (int delay = 0; delay < 6; delay++) begin
+                logic [35:0] twin;
+                int line;
+                line = 8 * ((bank + delay) % 8) + bank;
+                twin = 36'h0_0006_0000 | 36'(8'h30 + bank) | 36'(delay << 12);
+                push(0, va_of(homes[bank], line, 0), 3, 1'b0);
+                drain(2000);
+                tick(20);
+                prefetch(va_of(twin, line, 0));
+                tick(2 + delay);
+                push(1, va_of(aliases[bank], line, 8), 3, 1'b0);
+                drain(3000);
+                push(2, va_of(aliases[bank], line, 16), 3, 1'b0);
+                push(3, va_of(twin, line, 24), 3, 1'b0);
+                drain(3000);
+                tick(20);
+            end
+        last_beat_gap = 0;
+        fill_gap_pct  = 20;
+
         // A full queue of lines from eight pages, then loads on every port and
-        // half that miss other lines of those pages: each must replay.
-        for (int t = 0; t < 8; t++) push(t % 4, va_of(PAGE_WORK + 36'(16 + t), 19, 0), 3, 1'b0);
+        // half that miss other lines of those pages: each must replay. Each
+        // probe has its own bank at its edge, and the core drops it after its
+        // first replay so that older probes do not starve younger ones.
+        for (int t = 0; t < 8; t++)
+            for (int p = 0; p < 4; p++) push(p, va_of(PAGE_WORK + 36'(16 + t), 24 + 2 * p, 0), 3, 1'b0);
         drain(4000);
+        miss_wait_min  = 400;
+        miss_wait_max  = 400;
         miss_ready_pct = 0;
         for (int t = 0; t < 8; t++) begin
             push(0, va_of(PAGE_WORK + 36'(16 + t), 9, 0), 3, 1'b0);
             tick(1);
         end
         tick(20);
-        for (int t = 0; t < 8; t++) begin
-            for (int p = 0; p < 4; p++) begin
-                push(p, va_of(PAGE_WORK + 36'(16 + t), 20, 8 * p), 3, 1'b0);
-                push(p, va_of(PAGE_WORK + 36'(16 + t), 19, 60), 3, 1'b0);
+        for (int t = 0; t < 8; t++)
+            for (int half = 0; half < 2; half++) begin
+                for (int p = 0; p < 4; p++) begin
+                    load_req_t request;
+                    request = make_load(p, half ? va_of(PAGE_WORK + 36'(16 + t), 24 + 2 * p, 60)
+                                                : va_of(PAGE_WORK + 36'(16 + t), 16 + 2 * p, 0),
+                                        3, 1'b0);
+                    request.age_set = 1'b1;
+                    request.age     = next_age + 8'(p);
+                    flush_age[request.age] = 1'b1;
+                    new_loads[p].push_back(request);
+                end
+                next_age = next_age + 8'd4;
+                tick(1);
+                drain_loads(200);
             end
-            tick(3);
-        end
-        tick(60);
+        miss_wait_min  = 12;
+        miss_wait_max  = 40;
         miss_ready_pct = 70;
         drain(8000);
 
