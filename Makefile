@@ -172,8 +172,11 @@ $(eval $(call level_rules,$(TOP),$(BANK_VIEW),$(BUILD)/$(BANK)/6_final.gds))
 # ---- pictures of the final GDS -------------------------------------
 
 KIT_LYP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-PICTURE_l1d_bank := -rd width=460 -rd height=640 -rd "layers=M2 M3 M4 M5 M6"
-PICTURE_l1d      := -rd width=800 -rd height=700 -rd "layers=M3 M4 M5 M6 M7"
+SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+PICTURE_l1d_bank := -rd width=460 -rd height=640 -rd "layers=M2 M5" \
+  -rd "outline=fakeram_256x64:SRAM" -rd lef=$(SRAM_LEF)
+PICTURE_l1d      := -rd width=800 -rd height=700 -rd "layers=M4 M5" \
+  -rd "outline=l1d_bank:bank fakeram_256x64:SRAM" -rd lef=$(SRAM_LEF)
 
 $(BUILD)/%/6_final.png: $(BUILD)/%/6_final.gds scripts/gds_image.py
 	klayout -zz -r scripts/gds_image.py -rd gds=$< -rd lyp=$(KIT_LYP) -rd out=$@ $(PICTURE_$*)

@@ -22,6 +22,9 @@ if {[info exists ::env(ECO_BASE)]} {
 }
 set gate_master  XNOR2x1_ASAP7_75t_L
 set route_retries 2
+# Slew and capacitance repair aims this far inside the Liberty limits.
+set eco_slew_margin_pct 10
+set eco_cap_margin_pct 10
 
 # A trial on a database that still has router violations can end the
 # detailed route early, because its later passes would work on those.
@@ -478,6 +481,38 @@ foreach {register port prefix} {b1_vtag req_vtag eco_request b1_fill_vtag fill_v
   }
 }
 
+# ---- slew and capacitance ------------------------------------------
+
+# On extracted wires the closed bank misses the fast corner's slew limit
+# at the far sinks of one long net (a BUFx10 driving 59 pins of the fill
+# way fan-out: 110 ps of wire delay and 0.333 ns at the farthest pin,
+# against 0.32), where the global-route estimate passed. Mending it takes
+# a buffer and so a route, and this change routes the bank again, so
+# repair_design splits such nets here, on the extracted parasitics read
+# above. A frozen cell that the repair resizes takes its own master back,
+# so that only the new buffers differ; dont_touch would stop the buffers
+# too, since it bars the loads (ODB-1211).
+set masters_before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before_repair [$inst getName] [$inst getMaster]
+}
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
+set repair_buffers 0
+set resizes_undone 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before_repair $name]} {
+    lappend added $inst
+    incr repair_buffers
+  } elseif {[$inst getMaster] ne [dict get $masters_before_repair $name]} {
+    if {![$inst swapMaster [dict get $masters_before_repair $name]]} {
+      error "eco: $name cannot take its own master back"
+    }
+    incr resizes_undone
+  }
+}
+utl::info FLW 563 "eco: repair_design added $repair_buffers buffers; $resizes_undone resizes undone"
+
 # ---- placement -----------------------------------------------------
 
 set targets [dict create]
@@ -534,6 +569,8 @@ foreach inst $added {
     [expr {(abs($x - $target_x) + abs($y - $target_y)) / double($units)}] [join $inputs]]
 }
 flow_report $report "cells added" [llength $added]
+flow_report $report "slew and capacitance buffers" $repair_buffers
+flow_report $report "repair resizes undone" $resizes_undone
 flow_report $report "filler cells removed" $fillers
 
 set moved [moved_frozen $frozen]
