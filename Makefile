@@ -12,8 +12,12 @@ BANK     := l1d_bank
 TOP      := l1d
 CORNERS  := ss tt ff
 
-# Route of the ECO stage's buffers: incremental, full or none (swaps only)
-ECO_ROUTE_MODE ?= incremental
+# Route of the ECO stage's buffers: incremental, full or none (swaps only).
+# Both levels are closed with none: on the bank the incremental route of
+# 12 buffers reached 759 router violations after two passes and stopped
+# on DRT-1231, and a full route costs as much as the level's own route
+# (runs/closure.rst). The value is part of the stage's stamp.
+ECO_ROUTE_MODE ?= none
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:

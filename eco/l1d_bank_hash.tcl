@@ -22,6 +22,21 @@ if {[info exists ::env(ECO_BASE)]} {
 }
 set gate_master  XNOR2x1_ASAP7_75t_L
 set route_retries 2
+# How the changed nets are routed: full (every signal net again from the
+# kept global-route guides) or incremental (only the nets whose pins
+# changed, with DRT-1231 retries, then full if that fails). On this
+# change the incremental route read 1,051 and then 770 router violations
+# after its first two passes at six threads (about 15 minutes a pass),
+# and stopped twice with DRT-1231 on an untouched scan-enable net
+# (se_0_30), so full is the default; the closed bank routed clean from
+# the same guides.
+set hash_route_mode full
+if {[info exists ::env(ECO_HASH_ROUTE)] && $::env(ECO_HASH_ROUTE) ne ""} {
+  set hash_route_mode $::env(ECO_HASH_ROUTE)
+}
+if {$hash_route_mode ni {full incremental}} {
+  error "eco: ECO_HASH_ROUTE is $hash_route_mode, not full or incremental"
+}
 # Slew and capacitance repair aims this far inside the Liberty limits.
 set eco_slew_margin_pct 10
 set eco_cap_margin_pct 10
@@ -599,27 +614,56 @@ dict for {name pins} $pins_after {
   }
 }
 
+proc signal_net_names {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+set changed_nets [llength $rerouted]
+if {$hash_route_mode eq "full"} {
+  set rerouted [signal_net_names]
+}
 destroy_wires $rerouted
 global_route -end_incremental
 
 set route_seconds 0
+set route $hash_route_mode
 set result [route_once]
 
 # A pin that loses its access points stops the router (DRT-1231), also
 # on nets that were not touched. Their wires go too, and it runs again.
 set retries 0
-while {$result ni {ok failed} && $retries < $route_retries} {
+while {$hash_route_mode eq "incremental" && $result ni {ok failed} && $retries < $route_retries} {
   incr retries
   utl::info FLW 562 "eco: retry $retries, [llength $result] more nets to route again: [join $result]"
   destroy_wires $result
   lappend rerouted {*}$result
   set result [route_once]
 }
+if {$retries} {
+  set route "incremental after $retries DRT-1231 retries"
+}
+if {$result ne "ok" && $hash_route_mode eq "incremental"} {
+  utl::warn FLW 564 "eco: incremental route failed, every net is routed again from the guides"
+  set route "full, as the incremental route failed after $retries retries"
+  set rerouted [signal_net_names]
+  destroy_wires $rerouted
+  set result [route_once]
+}
 set rerouted [lsort -unique $rerouted]
 
 report_title $report "route"
+flow_report $report "route" $route
+flow_report $report "nets whose pins changed" $changed_nets
 flow_report $report "nets routed again" [llength $rerouted]
-puts $report "    [join $rerouted {  }]"
+if {[llength $rerouted] <= 200} {
+  puts $report "    [join $rerouted {  }]"
+}
 flow_report $report "DRT-1231 retries" $retries
 flow_report $report "router time (min)" [format %.1f [expr {$route_seconds / 60.0}]]
 if {$result ne "ok"} {
