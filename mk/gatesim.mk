@@ -29,11 +29,17 @@ TOP_ODB      ?= $(BUILD)/$(TOP)/3_$(GATE_STAGE).odb
 GATE_WRITTEN := gatesim-netlists
 endif
 
-# Typical SPEF of each level. Left empty, the wires are estimated from
-# the placement in the level's database. The sign-off run's own netlists
-# and SPEF are passed as BANK_NETLIST, TOP_NETLIST, BANK_SPEF and TOP_SPEF.
+# SPEF of each level: on the final netlists, the final stage's extraction
+# with the kit's rules. Left empty, the wires are estimated from the
+# placement in the level's database. The sign-off run's own netlists and
+# SPEF may be passed as BANK_NETLIST, TOP_NETLIST, BANK_SPEF and TOP_SPEF.
+ifeq ($(GATE_STAGE),final)
+BANK_SPEF ?= $(BUILD)/$(BANK)/6_final.spef
+TOP_SPEF  ?= $(BUILD)/$(TOP)/6_final.spef
+else
 BANK_SPEF ?=
 TOP_SPEF  ?=
+endif
 
 # The placed databases are not prerequisites here, so that a check never
 # starts the placement flow. A netlist is written again when its
