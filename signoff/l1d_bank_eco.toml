@@ -83,9 +83,8 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 start  = "build/l1d_bank/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M6"]
-except = ["b1_vtag[12]*", "b1_vtag[13]*", "b1_fill_vtag[12]*", "b1_fill_vtag[13]*",
-          "eco_request_operand_*", "eco_fill_operand_*", "FILLER*"]
-reason = "the four VA[25:24] flops join the request and fill payload clocks, twelve XNOR2 gates form the new hash operands, and filler is removed and placed again around them"
+except = ["b1_vtag[12]*", "b1_vtag[13]*", "b1_fill_vtag[12]*", "b1_fill_vtag[13]*"]
+reason = "the four VA[25:24] flops join the request and fill payload clocks' existing leaves; the XNOR2 gates, input and slew buffers are added cells, which placement and clock_tree do not count"
 
 # ----------------------------------------------------------------------------
 # Change size
