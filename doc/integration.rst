@@ -388,8 +388,8 @@ SRAM places frozen, so the abstracts of both levels keep their pins. The
 bank's netlist, timing models, SPEF and GDS change, and the top is timed
 again with the new bank views. The 32 top paths to ``req_vtag[13:12]`` and
 ``fill_vtag[13:12]`` of the eight banks are timed for the first time and
-must meet the bank's input budget of section 8. The change is open, so the
-views that ``make views`` builds hold the frozen bank.
+must meet the bank's input budget of section 8. ``make views`` builds the
+frozen design's views, and the targets below build the change's.
 
 The frozen sources stay as they are. The RTL and testbench changes are
 patches in ``eco/``, and the change is rerun with the targets in the
@@ -409,7 +409,30 @@ Target                    Action
 ``eco-final-l1d_bank``    filler, database, DEF, netlist and GDS
 ``eco-views-l1d_bank``    abstract, netlist, and timing model and SPEF at each
                           corner, one session a corner
+``eco-route-l1d``         the top's closed database timed again on the new
+                          bank views, with the timing ECO stage
+``eco-final-l1d``         filler, database and GDS with the new banks merged
+``eco-views-l1d``         the top's views, as ``views-l1d``
+``eco-scan-sim``          scan shift on the change's final netlists
+``eco-idle-power``        the workload and idle power on the final netlists
+                          and SPEF, with the patched bench
+``flat-timing-eco``       flat timing of both final netlists
 ========================= =====================================================
+
+The bank's script (``eco/l1d_bank_hash.tcl``) adds the four flops, the
+twelve XNOR2 gates and copies of the input buffers in free sites beside
+the hash logic, with every frozen cell locked, puts the flops on the
+existing clock leaves and into scan chain 1, and splits any net that
+misses the slew or capacitance limit on extracted wires. It then routes
+every signal net again from the global-route guides that the database
+keeps: 70 minutes at 12 threads (``ECO_THREADS``). An incremental route
+of only the changed nets (``ECO_HASH_ROUTE=incremental``) converged too
+slowly on this bank and stopped on a pin without access points, and falls
+back to the full route. The script fails on any router violation, a moved
+frozen cell or a broken chain, and its report is
+``build/eco/l1d_bank/eco_hash.rpt``. The sign-off configurations
+``signoff/l1d_bank_eco.toml`` and ``signoff/l1d_eco.toml`` compare the
+result with the closed databases.
 
 These targets end at the bank's views, with which the top is timed again
 (Ossipee L1D specification, section 11.5). The ``eco-l1d_bank`` and

@@ -466,10 +466,13 @@ set feed_parasitics -placement
 feed_align
 detailed_placement
 
-# Feed nets at double width and spacing. Routed at the default rule, the
-# feed to banks 1 and 5 came out up to 36 ps later than the tree stage
-# had it, and the other columns up to 13 ps earlier.
-create_ndr -name clock_feed -width $clock_feed_ndr -spacing $clock_feed_ndr
+# Feed nets at double spacing. Routed at the default rule, the feed to
+# banks 1 and 5 came out up to 36 ps later than the tree stage had it,
+# and the other columns up to 13 ps earlier. At double width as well, the
+# router left 73 violations after nine passes of run top-57, all on the
+# feed nets (Rect Only on M4 and M5 where the wide wire meets a via or a
+# pin, and spacing to the straps), and its stubborn passes cleared few.
+create_ndr -name clock_feed -spacing $clock_feed_ndr
 set feed_nets 0
 foreach inst [$block getInsts] {
   if {![regexp {^(clkfeed|clkdelay_feed|clkdelay_bank)} [$inst getName]]} {
