@@ -119,3 +119,80 @@ no routed database, ECO or sign-off run on this build.
 with 4 threads, beside the top's route. Its incremental route left 874
 violations after the first pass and 765 after the second, and was still
 running when this pass ended. Nothing of the ECO was signed off.
+
+5. Second pass
+==============
+
+The build folder kept the first pass's results: the bank of run
+bank-route-5 and the top of run top-56 through global route. Every make
+in this pass passed ``ECO_ROUTE_MODE=none``, now make's default, so the
+bank's stamps held and it was not rebuilt.
+
+5.1 Late change on the bank
+---------------------------
+
+Runs eco-bank-4 to eco-bank-6 ran ``make eco-final-l1d_bank
+eco-views-l1d_bank`` on the closed bank.
+
+The incremental route of the change (only the nets whose pins changed)
+read 1,051 router violations after its first pass and 770 after its
+second, each pass taking about 15 minutes at six threads, and stopped in
+the third with DRT-1231 on ``u_tags.g_way[2].g_set[5].tag[23]/SE`` of the
+untouched net ``se_0_30``, as the first pass's run had. A check that
+extraction, which the script runs on a copy of every wire, leaves the
+wires as they were found the DEF of the routed bank unchanged, so the
+violations are the router's own. The script now routes every signal net
+again from the guides that the database keeps, with the incremental route
+as an option that falls back to it.
+
+The closed bank's slew miss at FF is the far end of one long net: a
+BUFx10 (``place2115``) drives 59 pins of the fill way fan-out, with a
+14.5 ps slew at its output and 0.333 ns at the farthest pin after 110 ps
+of wire delay. Only a buffer mends it, and a buffer needs a route, which
+the change makes anyway. So the script runs repair_design on the
+extracted parasitics after the hash edit, with 10% margin, and gives a
+frozen cell that it resizes its own master back. It found 4 slew
+violations and added 3 buffers (``wire4053``, ``load_slew4052``,
+``load_slew4051``); it resized nothing.
+
+Run eco-bank-6 (commit 854c0e1, 12 threads) placed 35 cells with no frozen
+cell moved and routed every net in 70.3 minutes, with 10.7 GB at peak.
+The passes read 5,757, 978, 858, 110, 12, 1, 1 and 0 violations, against
+5,761, 960, 752, 97, 34, 11, 9, 9 and 0 for the closed bank's own route.
+
+=========================== =========== ===========
+Figure                      Closed bank After change
+=========================== =========== ===========
+Setup at SS (ps)            +34.7       +32.7
+Hold at FF (ps)             +3.3        +3.9
+Slew misses                 22          0
+Setup through the new gates n/a         +359.8
+Hold through the new gates  n/a         +39.0
+Scan chain 1 length         685         689
+=========================== =========== ===========
+
+``signoff run signoff/l1d_bank_eco.toml --record`` read SIGNOFF FAIL on
+its first run, with every check but ``frozen`` passing: three of the
+``except`` names matched no change, since added cells are not changes
+that ``placement`` or ``clock_tree`` count. With the except list cut to
+the four flops the whole run reads SIGNOFF PASS, 29 checks: setup
++32.7 ps, hold +4.5 ps, no slew or capacitance miss, power 10.52 mW at TT
+(estimate, typical-only SRAM model), 35 cells added. ``make eco-scan-sim
+ECO_SCAN_LEVELS=bank`` passes on the ECO netlist: four chains, 2,743 scan
+flops, chain 1 689 long with the new flops at positions 615 to 619.
+
+5.2 Top route
+-------------
+
+Run top-57 routed top-56's global route at 8 threads. Its first attempt
+was ended by the kernel's out-of-memory killer in the router's first
+stubborn-tile pass, at 40 GB, while run eco-bank-6 took 10 GB beside it on
+a 47 GB machine. The second attempt, alone in memory from that pass on,
+read 25,329, 9,282, 8,329, 635, 117, 81, 86, 73, 73, 50 and 50
+violations. The router's report after the tenth pass puts all 50 on the
+eight clock feed nets that carry the double-width, double-spacing rule:
+42 Rect Only on M4 and M5 where the wide wire meets a via or a pin, and 8
+spacings to the VDD and VSS straps. The stubborn passes take 15 minutes
+and 40 GB each and had cleared 23 in two. The rule keeps its double
+spacing and drops the double width, and run top-58 restarts the top from
+the tree stage.

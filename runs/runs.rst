@@ -43,6 +43,10 @@ bank-route-5 8cf0e5b    ``l1d_bank`` drt      -2.6    -2.6     +3.3     n/a     
 bank-route-5 0929772    ``l1d_bank`` eco      +34.7   0        +3.3     n/a      0     2,401.0
 top-56       0929772    ``l1d``      cts      +12.8   0        +9.5     n/a      n/a   5,316.4
 top-56       0929772    ``l1d``      grt      +32.4   0        +12.1    0        n/a   5,501.1
+top-57       854c0e1    ``l1d``      drt      open    open     open     n/a      50    5,501.1
+eco-bank-6   854c0e1    ``l1d_bank`` eco      +32.7   0        +3.9     n/a      0     2,376.0
+top-58       535ea8a    ``l1d``      cts      +12.8   0        +9.5     n/a      n/a   5,316.4
+top-58       535ea8a    ``l1d``      grt      +39.4   0        +13.1    0        n/a   5,479.3
 ============ ========== ============ ======== ======= ======== ======== ======== ===== ==========
 
 Run ``place-1`` is recorded in ``first_placement.rst``. Run ``place-2`` is the
@@ -69,6 +73,8 @@ Run ``route-4`` was routed and taken through the ECO stage, and run
 ``top-55`` was built on its views; both are recorded in
 ``signoff_pass.rst``, with the whole sign-off runs made on them.
 
-Runs ``bank-corr-1``, ``bank-route-5`` and ``top-56`` were built from an
+Runs top-57, eco-bank-6 and top-58 are recorded in ``closure.rst``,
+section 5: top-57 stopped with 50 router violations on the clock feed nets
+after ten passes. Runs ``bank-corr-1``, ``bank-route-5`` and ``top-56`` were built from an
 empty build folder and are recorded in ``correlation.rst`` and
 ``closure.rst``.
