@@ -102,7 +102,7 @@ if outline:
             child = inst.cell
             if child.name in found:
                 found[child.name].append(trans * inst.cplx_trans)
-            elif holds_named(child):
+            if holds_named(child):
                 collect(child, trans * inst.cplx_trans)
 
     collect(top, pya.ICplxTrans())
