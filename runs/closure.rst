@@ -196,3 +196,71 @@ spacings to the VDD and VSS straps. The stubborn passes take 15 minutes
 and 40 GB each and had cleared 23 in two. The rule keeps its double
 spacing and drops the double width, and run top-58 restarts the top from
 the tree stage.
+
+Run top-58 (commit 535ea8a, 8 threads) rebuilt the top from the tree
+stage with the new rule. Global route took 19 minutes with no overflow,
+and setup +39.4 ps at SS and hold +13.1 ps at FF after repair. The
+detailed route's passes read 23,360, 8,227, 8,005, 514, 58, 31, 22, 8, 5,
+5, 5 and 0 violations, in 70 minutes with 21.8 GB at peak, with no
+stubborn-tile pass.
+
+============================ ======== ======== ===========
+Figure                       grt      drt      after swaps
+============================ ======== ======== ===========
+Setup at SS (ps)             +39.4    -36.2    +10.5
+Hold at FF (ps)              +13.1    -2.8     -2.8
+Slew misses (flow's count)   n/a      38       38
+Register clock skew, SS (ps) 65.0     70.9     70.9
+Clock leaf slew, TT (ps)     109.9    n/a      n/a
+============================ ======== ======== ===========
+
+Setup again fell by 75 ps from global route to extraction, and the ECO
+stage's 518 LVT to SLVT swaps took it to +10.5 ps. The worst clock leaf at
+global route is on a gated branch of the register block
+(``u_regs.access_clk``), whose slew comes from the wire.
+
+5.3 Top sign-off and own checks
+-------------------------------
+
+``signoff run signoff/l1d.toml --record`` on run top-58 reads SIGNOFF
+OPEN: 25 checks pass, including drc (40 minutes) and mutants. ``levels``
+is open because the frozen bank's own run is OPEN, and three more checks
+are open:
+
+* ``electrical``: slew on 38 pins at SS (worst ``_46932_/A2``, 0.454 ns
+  against 0.32) and 33 at TT and FF. The pins hang on long select nets
+  with one buffer each (``net6690``, a BUFx6f), which the global-route
+  estimate passed.
+* ``slack``: hold at FF misses by 1.2 ps on one input-port path,
+  ``fill_vtag[1]`` to ``u_bank_req.pending_vtag[1]``.
+* ``clocks``: clock slew at TT reads 92.2 ps against 60 at
+  ``u_regs.ctrl[4]``, on 5 of 4,485 clock pins.
+
+Both slew and hold need buffers and a route. The ECO stage with buffers
+was tried once on the top's late-change database (69 buffers, 58 resizes,
+248 nets): its incremental route read 5,402 violations early in its second
+pass and was stopped for time.
+
+``make scan-sim`` and ``make reset-sim`` pass on top-58's final netlists
+(40 chains at the top, 8 checks of reset). ``make flat-timing`` on the
+sign-off outputs (the bank of bank-route-5, the top of top-58) FAILS. Setup
+passes in both modes at SS and TT (+10.5 ps at SS), and shift hold passes.
+Functional hold misses by 16.3 ps at TT (9 endpoints) and by 16.9 ps at FF
+(56 endpoints). The worst paths are top-level ones: input ports
+(``fill_vtag``, ``fill_data``, ``iss3_signed``) to the bank request
+registers and the AGU, and the register block's own paths
+(``u_regs.reg_rdata``, ``hold_addr``) on the gated leaves above. The
+top's own sign-off sees one of them, by 1.2 ps. ``make idle-power`` and
+``make targets`` were not run on top-58.
+
+5.4 Late change at the top
+--------------------------
+
+``make eco-final-l1d eco-views-l1d`` timed top-58's database again on the
+ECO bank's views. The ECO rule had not passed make's ``ECO_ROUTE_MODE``,
+which caused the buffer trial above; it now does. With swaps only, the
+top reads the same as the frozen top: setup +10.5 ps at SS, hold -2.8 ps
+at FF, and 41 slew misses by the flow's count. ``signoff run
+signoff/l1d_eco.toml`` on it had failed ``electrical`` and ``slack``, the
+same misses as the frozen top, when this pass ended. It had not reached
+``drc``, so it has no verdict.

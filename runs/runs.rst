@@ -47,6 +47,8 @@ top-57       854c0e1    ``l1d``      drt      open    open     open     n/a     
 eco-bank-6   854c0e1    ``l1d_bank`` eco      +32.7   0        +3.9     n/a      0     2,376.0
 top-58       535ea8a    ``l1d``      cts      +12.8   0        +9.5     n/a      n/a   5,316.4
 top-58       535ea8a    ``l1d``      grt      +39.4   0        +13.1    0        n/a   5,479.3
+top-58       535ea8a    ``l1d``      drt      -36.2   -1,074.7 -2.8     n/a      0     5,479.3
+top-58       535ea8a    ``l1d``      eco      +10.5   0        -2.8     n/a      0     5,479.3
 ============ ========== ============ ======== ======= ======== ======== ======== ===== ==========
 
 Run ``place-1`` is recorded in ``first_placement.rst``. Run ``place-2`` is the
