@@ -12,12 +12,21 @@ BANK     := l1d_bank
 TOP      := l1d
 CORNERS  := ss tt ff
 
-# Route of the ECO stage's buffers: incremental, full or none (swaps only).
-# Both levels are closed with none: on the bank the incremental route of
-# 12 buffers reached 759 router violations after two passes and stopped
-# on DRT-1231, and a full route costs as much as the level's own route
-# (runs/closure.rst). The value is part of the stage's stamp.
-ECO_ROUTE_MODE ?= none
+# Route of each level's ECO buffers: incremental, full or none (swaps
+# only), and the hold margin of its input ports. The bank closes with none:
+# its only miss is mended by the late change's own route, and a full
+# route costs as much as the level's own route. The top's slew, hold and
+# clock-leaf misses need buffers, and its incremental route of 69 buffers
+# stood at 5,402 router violations in its second pass, so it routes every
+# net again from the guides (runs/closure.rst). Its port hold margin
+# covers the flat netlist's port reference, the mean clock arrival over
+# all registers, which the banks' registers put 14 to 19 ps later than
+# the top's own. The values are part of the
+# stage's stamp.
+ECO_ROUTE_MODE_$(BANK)  ?= none
+ECO_ROUTE_MODE_$(TOP)   ?= full
+ECO_PORT_HOLD_MARGIN_$(BANK) ?= 0
+ECO_PORT_HOLD_MARGIN_$(TOP)  ?= 20
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
@@ -136,11 +145,12 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sha256
 
 # timing ECO on extracted wires: repair, legalize, reroute the touched nets
 $$($(1)_DIR)/5_3_eco.sha256: $$($(1)_DIR)/5_route.odb $(2) FORCE
-	@STAMP_TEXT="$$(ECO_ROUTE_MODE)" scripts/stamp $$@ $$($(1)_DIR)/5_route.odb $(2) $(COMMON) \
+	@STAMP_TEXT="$$(ECO_ROUTE_MODE_$(1)) $$(ECO_PORT_HOLD_MARGIN_$(1))" scripts/stamp $$@ $$($(1)_DIR)/5_route.odb $(2) $(COMMON) \
 	  flow/common/checks.tcl flow/common/4_cts.tcl flow/common/5_3_eco.tcl $$($(1)_SETUP) $$($(1)_SDC)
 
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/5_3_eco.sha256
-	$$(call run,$(1),5_3_eco_plan,env ECO_STEP=plan ECO_ROUTE_MODE=$$(ECO_ROUTE_MODE) $(OPENROAD) flow/common/5_3_eco.tcl)
+	$$(call run,$(1),5_3_eco_plan,env ECO_STEP=plan ECO_ROUTE_MODE=$$(ECO_ROUTE_MODE_$(1)) \
+	  ECO_PORT_HOLD_MARGIN_PS=$$(ECO_PORT_HOLD_MARGIN_$(1)) $(OPENROAD) flow/common/5_3_eco.tcl)
 	$$(call run,$(1),5_3_eco,env ECO_STEP=apply $(OPENROAD) flow/common/5_3_eco.tcl)
 	@cat $$($(1)_DIR)/5_3_eco.rpt
 

@@ -30,18 +30,19 @@ endef
 # ---- timing ECO on the ECO bank's views ----------------------------
 
 # The frozen top's mended database is the starting point. The stage
-# routes its buffers as make's ECO_ROUTE_MODE says, as for the frozen
-# levels, and its stamp counts the mode.
+# routes its buffers and sets its hold margin as for the frozen top
+# (ECO_ROUTE_MODE_l1d, ECO_PORT_HOLD_MARGIN_l1d), and its stamp counts both.
 $(ECO_TOP_DIR)/5_3_eco.sha256: $(BUILD)/$(TOP)/5_3_eco.odb $(ECO_BANK_VIEWS) FORCE
 	@mkdir -p $(ECO_TOP_DIR)
-	@STAMP_TEXT="$(ECO_ROUTE_MODE)" scripts/stamp $@ $(BUILD)/$(TOP)/5_3_eco.odb $(ECO_BANK_VIEWS) $(COMMON) \
+	@STAMP_TEXT="$(ECO_ROUTE_MODE_$(TOP)) $(ECO_PORT_HOLD_MARGIN_$(TOP))" scripts/stamp $@ $(BUILD)/$(TOP)/5_3_eco.odb $(ECO_BANK_VIEWS) $(COMMON) \
 	  flow/common/checks.tcl flow/common/4_cts.tcl flow/common/5_3_eco.tcl flow/$(TOP)/setup.tcl \
 	  constraints/$(TOP).func.sdc
 
 $(ECO_TOP_DIR)/5_3_eco.odb: $(ECO_TOP_DIR)/5_3_eco.sha256
 	@cp $(BUILD)/$(TOP)/5_3_eco.odb $(ECO_TOP_DIR)/5_route.odb
 	@rm -f $(ECO_TOP_DIR)/5_3_eco.rpt $(ECO_TOP_DIR)/5_3_eco-routed.odb
-	$(call eco_top_run,5_3_eco_plan,env ECO_STEP=plan ECO_ROUTE_MODE=$(ECO_ROUTE_MODE) $(OPENROAD) flow/common/5_3_eco.tcl)
+	$(call eco_top_run,5_3_eco_plan,env ECO_STEP=plan ECO_ROUTE_MODE=$(ECO_ROUTE_MODE_$(TOP)) \
+	  ECO_PORT_HOLD_MARGIN_PS=$(ECO_PORT_HOLD_MARGIN_$(TOP)) $(OPENROAD) flow/common/5_3_eco.tcl)
 	$(call eco_top_run,5_3_eco,env ECO_STEP=apply $(OPENROAD) flow/common/5_3_eco.tcl)
 	@cat $(ECO_TOP_DIR)/5_3_eco.rpt
 

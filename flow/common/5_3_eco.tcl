@@ -9,10 +9,19 @@
 # changed or moved), full (every net again from the guides) or none (no
 # buffers).
 #
+# Input ports whose hold at the hold corner stands within a margin get a
+# delay cell at their register (the top passes a margin for the flat
+# netlist's later port reference; buffer modes only). The typical
+# corner's clock leaf slews are reported after the stage; the stage does
+# not change the clock tree, because the leaf drivers that one trial
+# moved and resized here lengthened their routed nets and lost 50 ps of
+# hold (runs/closure.rst).
+#
 # The stage runs twice. ECO_STEP=plan extracts, swaps, writes the swaps
-# as a script and, when it adds buffers, routes and writes
-# 5_3_eco-routed.odb. ECO_STEP=apply opens that database, or else the
-# routed database again with the swaps script, and saves it.
+# as a script and, when it adds buffers, routes, writes
+# 5_3_eco-routed.odb, extracts the new route and writes the swaps that
+# it still needs. ECO_STEP=apply opens that database with those swaps, or
+# else the routed database again with the first swaps, and saves it.
 
 source flow/common/open.tcl
 source flow/common/checks.tcl
@@ -30,8 +39,9 @@ foreach {name value} {
   eco_buffer_pct         5
   eco_route_mode         incremental
   eco_route_retries      2
-  repair_slew_margin_pct 20
-  repair_cap_margin_pct  20
+  eco_repair_margin_pct  10
+  eco_port_hold_margin_ps 0
+  eco_port_setup_guard_ps 20
 } {
   if {![info exists $name]} {
     set $name $value
@@ -42,6 +52,11 @@ set fast_flavour SL
 # make passes ECO_ROUTE_MODE, which its stamp counts.
 if {[info exists ::env(ECO_ROUTE_MODE)] && $::env(ECO_ROUTE_MODE) ne ""} {
   set eco_route_mode $::env(ECO_ROUTE_MODE)
+}
+
+# make passes the level's port hold margin too, also counted in its stamp.
+if {[info exists ::env(ECO_PORT_HOLD_MARGIN_PS)] && $::env(ECO_PORT_HOLD_MARGIN_PS) ne ""} {
+  set eco_port_hold_margin_ps $::env(ECO_PORT_HOLD_MARGIN_PS)
 }
 
 if {$eco_route_mode ni {incremental full none}} {
@@ -59,7 +74,7 @@ set spef  $out/5_3_eco.spef
 # back after, so that an incremental route starts from the router's own
 # wires.
 proc eco_extract {} {
-  global kit_dir setup_corner hold_corner spef block
+  global kit_dir eco_corners spef block
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -69,7 +84,7 @@ proc eco_extract {} {
 
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $spef
-  foreach corner [list $setup_corner $hold_corner] {
+  foreach corner $eco_corners {
     read_spef -corner $corner $spef
   }
   set_propagated_clock [all_clocks]
@@ -263,16 +278,92 @@ proc eco_swap_pass {} {
   return $done
 }
 
+# Register inputs that an input port reaches within the port hold margin
+# at the hold corner: {register input, delay cell}, the cell by the
+# deficit from the list {ps master ...}, where setup at the register
+# input keeps twice the cell's delay and the guard.
+proc eco_port_hold_todo {corner margin_ps cells guard_ps} {
+  # Ends and slacks first: a setup query updates the search and frees
+  # the paths.
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -corner $corner -from [all_inputs] \
+                  -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint] [get_property $path slack]
+  }
+  set todo {}
+  foreach {end slack} $ends {
+    if {[get_property $end is_port] || [get_property $end direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $end]
+    if {$iterm eq "NULL" || ![clock_is_register [[$iterm getInst] getMaster]]} {
+      continue
+    }
+    set need [expr {$margin_ps - $slack}]
+    set master {}
+    foreach {delay name} $cells {
+      set master $name
+      if {$delay >= $need} {
+        break
+      }
+    }
+    set setup [get_property $end slack_max]
+    if {$setup ne "INF" && $setup < 2 * $delay + $guard_ps} {
+      utl::warn FLW 543 [format "eco: %s, %.1f ps short of the port hold margin, keeps %.1f ps of setup only" \
+        [get_full_name $end] $need $setup]
+      continue
+    }
+    lappend todo $iterm $master
+  }
+  return $todo
+}
+
+# One delay cell in front of each listed register input, at its register
+proc eco_port_hold_cells {todo} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set index 0
+  foreach {iterm master_name} $todo {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "eco: no delay cell $master_name"
+    }
+    set flop [$iterm getInst]
+    set net  [$iterm getNet]
+    while {[$block findInst porthold_$index] ne "NULL"} {
+      incr index
+    }
+    set cell [odb::dbInst_create $block $master porthold_$index]
+    set out_net [odb::dbNet_create $block porthold_net_$index]
+    $iterm disconnect
+    $iterm connect $out_net
+    foreach cell_iterm [$cell getITerms] {
+      if {[$cell_iterm isInputSignal]} {
+        $cell_iterm connect $net
+      } elseif {[$cell_iterm isOutputSignal]} {
+        $cell_iterm connect $out_net
+      }
+    }
+    lassign [$flop getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr index
+  }
+  return [expr {[llength $todo] / 2}]
+}
+
 # ---- apply ---------------------------------------------------------
 
 # A plan that routed again leaves its own database, swaps included.
 if {$step eq "apply"} {
+  set eco_corners [list $setup_corner $hold_corner $slew_corner]
   if {[file exists $out/5_3_eco-routed.odb]} {
-    flow_open_db $out/5_3_eco-routed.odb [list $setup_corner $hold_corner]
+    flow_open_db $out/5_3_eco-routed.odb $eco_corners
     flow_post_tree_timing
     set block [ord::get_db_block]
+    source $out/5_3_eco.swaps_routed.tcl
   } else {
-    flow_open_db $out/5_route.odb [list $setup_corner $hold_corner]
+    flow_open_db $out/5_route.odb $eco_corners
     flow_post_tree_timing
     set block [ord::get_db_block]
     source $swaps
@@ -287,6 +378,7 @@ if {$step eq "apply"} {
   flow_timing_summary $handle
   flow_report $handle "slew misses"        [sta::max_slew_violation_count]
   flow_report $handle "capacitance misses" [sta::max_capacitance_violation_count]
+  clock_leaf_report $handle $out/5_3_eco.leaves.rpt $slew_corner $clock_slew_limit_ps
   set failed [check_verdict $handle "legal placement" [check_legal_placement]]
   close $handle
   report_checks -path_delay max -group_path_count 20 -sort_by_slack -corner $setup_corner \
@@ -301,8 +393,10 @@ if {$step eq "apply"} {
 
 # ---- plan ----------------------------------------------------------
 
-file delete -force $out/5_3_eco-routed.odb $out/5_3_eco-failed.odb $out/5_3_eco.drc.rpt
-flow_open_db $out/5_route.odb [list $setup_corner $hold_corner]
+file delete -force $out/5_3_eco-routed.odb $out/5_3_eco-failed.odb $out/5_3_eco.drc.rpt \
+  $out/5_3_eco.swaps_routed.tcl
+set eco_corners [list $setup_corner $hold_corner]
+flow_open_db $out/5_route.odb $eco_corners
 flow_post_tree_timing
 set block [ord::get_db_block]
 eco_extract
@@ -345,7 +439,15 @@ flow_report $handle "hold after swaps ($hold_corner, ps)"   [format %.1f $hold_s
 flow_report $handle "slew misses after swaps"        $slew_misses
 flow_report $handle "capacitance misses after swaps" $cap_misses
 
-if {$hold_swapped >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+set port_todo {}
+if {$eco_port_hold_margin_ps > 0} {
+  set port_todo [eco_port_hold_todo $hold_corner $eco_port_hold_margin_ps $scan_hold_cells \
+                   $eco_port_setup_guard_ps]
+  flow_report $handle "register inputs from ports within $eco_port_hold_margin_ps ps of hold" \
+    [expr {[llength $port_todo] / 2}]
+}
+
+if {$hold_swapped >= 0 && $slew_misses == 0 && $cap_misses == 0 && ![llength $port_todo]} {
   flow_report $handle "route" "none, nothing to mend"
   close $handle
   exit
@@ -366,17 +468,20 @@ foreach {layer adjustment} $grt_layer_adjustments {
 lassign [eco_snapshot] insts_before nets_before
 
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct
+set port_cells [eco_port_hold_cells $port_todo]
+repair_design -slew_margin $eco_repair_margin_pct -cap_margin $eco_repair_margin_pct
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0 \
   -max_buffer_percent $eco_buffer_pct
 
-# Every cell that was there and kept its master is locked, so that only
-# the new and resized cells move, and the other wires stay valid.
+# Every cell that was there and kept its master and place is locked, so
+# that only the new, resized and moved cells move, and the other wires
+# stay valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name]
-      && [lindex [dict get $insts_before $name] end] eq [[$inst getMaster] getName]} {
+      && [dict get $insts_before $name] eq
+         [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -456,6 +561,7 @@ set handle [open $out/5_3_eco.rpt a]
 flow_report $handle "route"             $route
 flow_report $handle "buffers added"     $added
 flow_report $handle "cells resized"     $resized
+flow_report $handle "port hold delay cells" $port_cells
 flow_report $handle "nets routed again" [llength $rerouted]
 flow_report $handle "router time (min)" [format %.1f [expr {$route_seconds / 60.0}]]
 if {$result ne "ok"} {
@@ -472,3 +578,31 @@ if {$violations > 0} {
   error "eco: $violations violations after routing again, see $out/5_3_eco.drc.rpt"
 }
 write_db $out/5_3_eco-routed.odb
+
+# ---- swaps on the new wires ----------------------------------------
+
+# The new buffers' wires were estimated before the route. On the
+# extracted route, failing paths get the same LVT to SLVT swaps, which
+# move no wire; apply takes them as a script.
+eco_extract
+lassign [eco_slacks] setup_routed hold_routed
+set routed_swaps [dict create]
+for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
+  set done [eco_swap_pass]
+  if {![dict size $done]} {
+    break
+  }
+  set routed_swaps [dict merge $routed_swaps $done]
+}
+set handle [open $out/5_3_eco.swaps_routed.tcl w]
+puts $handle "# Generated by flow/common/5_3_eco.tcl (plan step): LVT to SLVT swaps after the route"
+dict for {name fast} $routed_swaps {
+  puts $handle [list eco_swap $name $fast]
+}
+close $handle
+lassign [eco_slacks] setup hold
+set handle [open $out/5_3_eco.rpt a]
+flow_report $handle "setup after the route ($setup_corner, ps)" [format %.1f $setup_routed]
+flow_report $handle "hold after the route ($hold_corner, ps)"   [format %.1f $hold_routed]
+flow_report $handle "cells to SLVT after the route"            [dict size $routed_swaps]
+close $handle
