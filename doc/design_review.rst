@@ -13,7 +13,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later from the same material
 (rows S1 to S3). Rows after R11 were found during the design. Rows E1 to E6
 are from the review of the late change (the specification, section 11)
-against the specification, made before its RTL was written. Rows C1 to C8
+against the specification, made before its RTL was written. Rows C1 to C10
 are faults of the flow found in the first routed and signed-off layouts.
 Each finding is
 a failing case worked through the plan, with its fix and the test or run that
@@ -172,8 +172,8 @@ records in ``runs/``. The findings are listed in the following table.
    * - C6
      - Hold at two top inputs lost its global-route margin in detailed routing (-5.8 ps at FF).
      - medium
-     - The ECO stage repairs hold and slew with buffers and routes them (incremental, or full from the guides).
-     - Open: the incremental route did not finish in the bank's trial (``runs/closure.rst``, section 2.3)
+     - The ECO stage repairs hold and slew with buffers and routes them (incremental, or full from the guides), and swaps again on the extracted route. The top routes in full (``ECO_ROUTE_MODE_l1d``); the bank, whose only miss the late change mends, keeps swaps only.
+     - Run top-60: slew misses 38 to 7, setup +8.3 ps; one hold miss of -7.3 ps that the full route itself moved (``runs/closure.rst``, section 6)
    * - C7
      - The bank's detailed route took 100 minutes, with about 5,800 violations after its first pass.
      - medium
@@ -184,3 +184,13 @@ records in ``runs/``. The findings are listed in the following table.
      - high
      - The views keep every blockage above the routing layers except on the supply pin layer.
      - The top's views, ``make views``
+   * - C9
+     - In the flat netlist the top's input ports missed hold by 16.9 ps at FF, while the top's own run saw 1.2 ps. The SDC counts port budgets from the mean clock arrival at the registers, and the flat mean takes in the banks' registers, which the clock feed puts about 16 ps later.
+     - high
+     - The ECO stage puts a delay cell in front of each register input that an input port reaches within 20 ps of hold at FF (``ECO_PORT_HOLD_MARGIN_l1d``), where its setup keeps twice the cell's delay and 20 ps. The cause, the feed offset, stays open.
+     - Run top-60 (216 cells) and its flat timing, ``runs/closure.rst``, section 6
+   * - C10
+     - Two gated clock leaves at the top (``u_regs.access_clk``, ``u_shadow3.pipe[0]``) read 92.2 and 86.9 ps of slew at TT against 60 with a BUFx24 driver: the tree put the driver at one end of a 74 um row of sinks, so the slew comes from the wire.
+     - medium
+     - Moving and stepping up the drivers in the ECO stage was tried (run top-59) and lengthened their routed nets, losing 50 ps of hold; it was not kept. The fix belongs in the tree's plan (a span bound per leaf, splitting its sinks), which needs the top rebuilt from the tree stage.
+     - Open, ``signoff/pending``

@@ -174,6 +174,13 @@ register port, chain 39            reg_clk  5,000 ps       5,000 ps
 every port in ``shift``            own      5,000 ps       5,000 ps
 ================================== ======== ============== ===============
 
+The mean is the top's own registers'. Timed flat, the mean takes in the
+banks' registers, which sit about 16 ps later at FF (the feed offset
+below), so every register input that an input port reaches within 20 ps of
+hold at FF has a delay cell in front of it (216 in run top-60). A parent
+that counts the budgets from its own registers' mean should check input
+hold against that margin.
+
 An output delay is the time that the outside takes after the port, so the
 writeback outputs are valid within 570 ps of the clock edge and the L2
 outputs within 750 ps.
@@ -188,7 +195,7 @@ each bank column, which drives its north and south bank. Each bank's
 ``clk`` pin is fed early by the bank's own insertion, taken as the midpoint
 of the earliest and latest clock tree paths in the bank's timing view. The
 feed is trimmed in rounds to within 10 ps of the top registers' mean, and
-its nets are routed at double width and spacing.
+its nets are routed at double spacing (``clock_feed`` rule).
 
 The insertion figures in the run records are given in the following table.
 All but the last two rows are from runs before the release.

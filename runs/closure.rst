@@ -264,3 +264,117 @@ at FF, and 41 slew misses by the flow's count. ``signoff run
 signoff/l1d_eco.toml`` on it had failed ``electrical`` and ``slack``, the
 same misses as the frozen top, when this pass ended. It had not reached
 ``drc``, so it has no verdict.
+
+6. Top ECO with buffers
+=======================
+
+The top's open items after run top-58 (slew at 38 pins, hold at FF, flat
+functional hold at the input ports, clock slew at TT on gated leaves) need
+cells that move wires. The ECO stage now takes, per level, the route mode
+and a hold margin for input ports from make (``ECO_ROUTE_MODE_l1d=full``,
+``ECO_PORT_HOLD_MARGIN_l1d=20``; the bank keeps ``none`` and 0, and its
+stage's database came out byte-identical). Both runs below start from
+top-58's routed database and route every signal net again from the guides
+at 8 threads.
+
+6.1 Why flat hold misses at the ports
+-------------------------------------
+
+The SDC counts port budgets from the mean clock arrival at the registers
+(signoff's ``at_mean_arrival``). In the top's own session the banks are
+macros and the mean is the top registers' own; in the flat netlist it
+takes in the eight banks' registers, which are most of them and sit later
+(the bank clock feed offset, ``signoff/pending``). The port reference is
+then later in the flat netlist by about 15.7 ps at FF (``fill_vtag[1]``:
+-1.2 ps in the top's run, -16.9 ps flat) and 18.5 ps at TT. A probe of
+top-58's final database found 216 register inputs that an input port
+reaches within 20 ps of hold at FF, and 2,419 endpoints of any kind, so a
+global hold margin of 20 ps was not taken. The stage instead puts one
+delay cell (HB1 to HB4, by the deficit) in front of each such register
+input whose setup keeps twice the cell's delay and 20 ps.
+
+6.2 Run top-59: clock leaf drivers moved, not kept
+--------------------------------------------------
+
+The first trial also stepped up clock leaf drivers within 10 ps of the TT
+limit and moved the three at the largest size to the middle of their
+registers' box (``u_regs.access_clk`` 42.7 um, ``u_shadow3.pipe[0]`` 28.2
+um, ``u_bank_req.payload[3]`` 15.0 um). It added 278 cells (216 port delay
+cells, 52 slew buffers, 10 hold buffers) and resized 58; the route took 57
+minutes and ended with 0 violations. Extracted, it was worse:
+
+=============================== ========== ==========
+Figure                          top-58 eco top-59 eco
+=============================== ========== ==========
+Setup at SS (ps)                +10.5      -79.1
+Hold at FF (ps)                 -2.8       -50.1
+Slew misses (flow's count)      38         27
+Register clock skew, SS (ps)    70.9       120.9
+Worst clock leaf slew, TT (ps)  92.2       196.4
+=============================== ========== ==========
+
+The latency's minimum and mean did not move (533.9 and 556.8 ps at SS);
+the maximum rose by 50 ps. Every hold miss ends at ``u_shadow3.pipe[1]``,
+whose leaf driver was stepped up from BUFx12 to BUFx12f: its net went from
+22.0 to 39.7 fF and from 2.7 to 5.9 kOhm of wire. The moved leaves' nets
+grew in the same way (24.5 to 45.1 fF; 19.3 to 32.6 fF), and
+``u_regs.access_clk`` fell only from 92.2 to 82.3 ps. The five setup
+misses run through one new wire buffer on stage T (``wire12843``, a BUFx2
+at 75.6 um driving 41 fF to a buffer 66 um away, 175 ps of slew). The
+stage therefore leaves the clock tree alone, aims electrical repair 10%
+inside the limits as the bank's late change does, and extracts and swaps
+again after its route. The database of top-59 was not kept.
+
+6.3 Run top-60: buffers and port delay cells, clock tree untouched
+------------------------------------------------------------------
+
+Run top-60 (commit fb4ca20) is the stage as committed. It added 233 cells
+(216 port delay cells, 9 slew buffers, 8 hold buffers) and resized 3.
+The route of all 44,112 signal nets took 57.8 minutes with 23.7 GB at
+peak and read 24,389, 8,257 and 7,892 violations after its first passes
+and 0 at the end. The extracted route needed 19 more swaps.
+
+=============================== ========== ==========
+Figure                          top-58 eco top-60 eco
+=============================== ========== ==========
+Setup at SS (ps)                +10.5      +8.3
+Hold at FF (ps)                 -2.8       -7.3
+Slew misses (flow's count)      38         7
+Register clock skew, SS (ps)    70.9       74.5
+Worst clock leaf slew, TT (ps)  92.2       94.4
+=============================== ========== ==========
+
+Before the swaps after the route, setup read -26.4 ps and hold -7.3 ps.
+The one hold miss left, -7.3 ps at FF, ends at
+``u_shadow3.pipe[1].held[14]`` from ``u_shadow3.pipe[3].held[11]``: the
+route of every net moved that gated leaf (50.9 ps before, 47.7 ps after at
+TT) and with it the capture clock. Every full route moves all wires, so
+the hold found before it is not the hold after it; a last round of hold
+buffers needs an incremental route that converges, which the stage does
+not yet have on the top.
+
+6.4 Sign-off and own checks on top-60
+-------------------------------------
+
+``signoff run signoff/l1d.toml --record`` on run top-60 (commit fb4ca20)
+reads SIGNOFF OPEN: 25 checks pass, drc (36 minutes) and mutants among
+them, and four are open.
+
+* ``electrical``: 7 pins over the slew limit at SS, 4 at TT and FF (38 and
+  33 on top-58). The worst two are inputs of port hold delay cells
+  (``porthold_133/A``, 0.590 ns against 0.32, and ``porthold_100/A``),
+  two more sit beside one of them, and three cell outputs stand within
+  3.2 ps of the limit.
+* ``slack``: hold misses by 7.3 ps at FF on one endpoint
+  (``u_shadow3.pipe[1].held[14]``, section 6.3). Setup passes at +8.3 ps.
+* ``clocks``: clock slew at TT reads 94.4 ps at ``u_regs.ctrl[4]`` (5
+  pins), as before.
+* ``levels``: the frozen bank's own run is OPEN.
+
+``make scan-sim`` (46 checks) and ``make reset-sim`` (8 checks) pass on
+top-60's final netlists. ``make flat-timing`` on the sign-off outputs of
+bank-route-5 and top-60 fails on one endpoint only: functional hold at FF
+reads -7.3 ps, the same endpoint as the top's own run. The input-port
+misses of top-58 (-16.9 ps at FF, 56 endpoints; -16.3 ps at TT) are gone,
+functional hold at TT passes at +3.2 ps, setup passes at +7.9 ps at SS,
+and shift passes at every corner.

@@ -49,6 +49,8 @@ top-58       535ea8a    ``l1d``      cts      +12.8   0        +9.5     n/a     
 top-58       535ea8a    ``l1d``      grt      +39.4   0        +13.1    0        n/a   5,479.3
 top-58       535ea8a    ``l1d``      drt      -36.2   -1,074.7 -2.8     n/a      0     5,479.3
 top-58       535ea8a    ``l1d``      eco      +10.5   0        -2.8     n/a      0     5,479.3
+top-59       cdaa3ea+   ``l1d``      eco      -79.1   -253.8   -50.1    n/a      0     n/a
+top-60       fb4ca20    ``l1d``      eco      +8.3    0        -7.3     n/a      0     5,494.1
 ============ ========== ============ ======== ======= ======== ======== ======== ===== ==========
 
 Run ``place-1`` is recorded in ``first_placement.rst``. Run ``place-2`` is the
@@ -75,7 +77,10 @@ Run ``route-4`` was routed and taken through the ECO stage, and run
 ``top-55`` was built on its views; both are recorded in
 ``signoff_pass.rst``, with the whole sign-off runs made on them.
 
-Runs top-57, eco-bank-6 and top-58 are recorded in ``closure.rst``,
+Runs top-59 and top-60 are the top's ECO stage with buffers and a full
+route on top-58's routed database, recorded in ``closure.rst``, section 6.
+Top-59 ran a working-tree version of the stage that also moved clock leaf
+drivers, which was not committed (``+``). Runs top-57, eco-bank-6 and top-58 are recorded in ``closure.rst``,
 section 5: top-57 stopped with 50 router violations on the clock feed nets
 after ten passes. Runs ``bank-corr-1``, ``bank-route-5`` and ``top-56`` were built from an
 empty build folder and are recorded in ``correlation.rst`` and
