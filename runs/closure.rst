@@ -378,3 +378,50 @@ reads -7.3 ps, the same endpoint as the top's own run. The input-port
 misses of top-58 (-16.9 ps at FF, 56 endpoints; -16.3 ps at TT) are gone,
 functional hold at TT passes at +3.2 ps, setup passes at +7.9 ps at SS,
 and shift passes at every corner.
+
+``make idle-power`` on the final netlists and SPEF of bank-route-5 and
+top-60 passes its 5 checks: the gate-level workload sustains 3.264 loads a
+cycle with a load-to-use of 6 cycles, and the idle window draws 2.057 mW
+of standard-cell power against 28.281 mW in the workload, 7.27% against
+14% (an estimate: the flow's own extraction and the typical-only SRAM
+model). Its build took 14 minutes and the whole run 20. ``make targets``
+then passes 16 of 16.
+
+6.5 Late change at the top on top-60 (run eco-top-60)
+-----------------------------------------------------
+
+``make eco-final-l1d eco-views-l1d`` timed top-60's database again on the
+ECO bank's views (commit fb4ca20). It read setup +8.3 ps, hold -7.3 ps
+(the same endpoint) and 11 slew misses by the flow's count, and 16 register
+inputs from ports within 20 ps of hold. The stage added 31 cells (16 port
+delay cells, 5 slew buffers, 10 hold buffers) and resized 3, and routed
+every net again in 59.5 minutes with 0 violations.
+
+=============================== ========== ===========
+Figure                          top-60 eco eco-top-60
+=============================== ========== ===========
+Setup at SS (ps)                +8.3       +6.3
+Hold at FF (ps)                 -7.3       +4.4
+Slew misses (flow's count)      7          6
+Register clock skew, SS (ps)    74.5       72.5
+Worst clock leaf slew, TT (ps)  94.4       96.2
+=============================== ========== ===========
+
+``make eco-scan-sim`` passes its 46 checks on the ECO bank and top
+netlists. ``make eco-idle-power`` passes its 5: the gate-level workload
+with the ECO bench sustains 3.264 loads a cycle at a load-to-use of 6,
+and the idle window draws 2.058 mW against 28.262 mW, 7.28% (an
+estimate, as above).
+
+A first ``signoff run signoff/l1d_eco.toml`` on it was stopped after its
+verdict was settled by two failures outside the pending list. ``frozen``
+found one moved cell, ``_34119_``, which the stage's repair took from
+INVx1 to INVx2 and legalization placed 0.8 um away and mirrored; it is
+now listed under the frozen table's ``except`` with that reason.
+``gatesim`` failed its 24 runs from an all-ones power-up and passed all 72
+from three random ones: before reset every way's prediction tag is all
+ones, which equals the late change's hash of an all-ones VA, and the
+bank's one-hot assertion on the prediction is not gated by reset. Gating
+it changes the synthesized ECO bank netlist (the assertion's logic is
+part of it), so it waits for the next rebuild of the ECO bank and is listed
+in ``signoff/pending``.

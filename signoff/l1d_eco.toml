@@ -107,6 +107,8 @@ reason = "a write to CTRL takes bits 4:0, and the other bits of the write data h
 [frozen]
 start = "build/l1d/6_final.odb"
 keep  = ["ports", "logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_34119_"]
+reason = "the ECO stage's electrical repair on the new bank views gave this cell a larger size, and legalization placed the new footprint 0.8 um away and mirrored; the other changes are added buffers and delay cells, which placement does not count"
 
 # ----------------------------------------------------------------------------
 # Change size
