@@ -425,3 +425,12 @@ bank's one-hot assertion on the prediction is not gated by reset. Gating
 it changes the synthesized ECO bank netlist (the assertion's logic is
 part of it), so it waits for the next rebuild of the ECO bank and is listed
 in ``signoff/pending``.
+
+The second run, with the except and the pending row, read SIGNOFF FAIL on
+one item: ``record``, because ``runs/signoff.csv`` had no row for
+``l1d_eco`` yet. Of the rest, 27 checks passed, drc and mutants among
+them, and three were open: ``electrical`` (6 pins at SS, worst
+``_56353_/A1`` at 0.375 ns against 0.32, 3 at TT and 2 at FF),
+``clocks`` (96.2 ps at TT on the same two gated leaves) and ``gatesim``.
+``signoff run signoff/l1d_eco.toml --record`` then wrote the row; its
+verdict is in section 6.6.
