@@ -434,3 +434,14 @@ them, and three were open: ``electrical`` (6 pins at SS, worst
 ``clocks`` (96.2 ps at TT on the same two gated leaves) and ``gatesim``.
 ``signoff run signoff/l1d_eco.toml --record`` then wrote the row; its
 verdict is in section 6.6.
+
+6.6 Sign-off record and flat timing of the late change
+------------------------------------------------------
+
+``signoff run signoff/l1d_eco.toml --record`` on run eco-top-60 (commit
+6e06580's content) reads SIGNOFF OPEN: 27 checks pass, drc and mutants
+among them, and the three open ones are those above, each on the pending
+list. ``make flat-timing-eco`` on the sign-off outputs of eco-bank-6 and
+eco-top-60 then PASSES its 8 checks: functional setup +6.3 ps at SS and
++192.8 ps at TT, functional hold +6.1 ps at TT and +3.7 ps at FF, and
+shift setup and hold at every corner (worst +13.2 ps of hold at FF).
