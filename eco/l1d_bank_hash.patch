@@ -60,3 +60,17 @@
      wire [2:0]  lookup_set   = b1_fill ? b1_fill_set : b1_set;
      wire [27:0] lookup_ptag  = b1_fill ? b1_fill_ptag : b1_ptag;
      wire [5:0]  lookup_hash  = b1_fill ? fill_hash : request_hash;
+@@ -309,9 +311,11 @@
+     // Checks
+     // ======================================================================
+ 
+-    // Prediction tags are unique within a set
++    // Prediction tags are unique within a set once out of reset: before
++    // reset the flops hold their power-up state, in which an all-ones
++    // start gives every way the same tag (the hash of an all-ones address)
+     always @(posedge bank_clk) begin
+-        if (b1_request | b1_fill) begin
++        if ((b1_request | b1_fill) & ~rst_q) begin
+             assert ((predicted & (predicted - 8'd1)) == 8'd0);
+         end
+     end

@@ -335,6 +335,9 @@ proc feed_report {file} {
   flow_report $handle "clock wire layer" $clock_wire_layer
   flow_report $handle "clock buffers" $clock_buffers
   flow_report $handle "clock delay buffers" $delays
+  flow_report $handle "leaves split (span $::clock_leaf_span_um um)" \
+    [format "%d, %d buffers added" {*}$::leaf_split]
+  flow_report $handle "static port buffers ($::static_ports)" $::static_buffers
   foreach corner $corners {
     set times {}
     dict for {pin values} $register_pins {
@@ -360,7 +363,173 @@ proc feed_report {file} {
 set corners   [list $setup_corner $hold_corner]
 set insertion [feed_insertion]
 
+# ---- leaf span bound -------------------------------------------------
+
+# Groups of {iterm x y} items, split at the widest gap along the longer
+# side until no group spans more than span (database units) either way
+proc leaf_groups {items span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] < 2 || ($width <= $span && $height <= $span)} {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set cut 1
+  set gap -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set step [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $i
+    }
+  }
+  concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+         [leaf_groups [lrange $sorted $cut end] $span]
+}
+
+# The tree builder can leave a leaf driver at one end of a long row of
+# sinks (a BUFx24 at 74 um from its far registers read 94 ps of slew at
+# TT once routed, against 60). Each tree buffer that drives registers
+# and whose sinks span more than span_um gets its sinks split into groups
+# within the bound; the driver moves to the middle of its own group and
+# a copy of it, fed from the same net, drives each other group from that
+# group's middle. Returns {nets split, buffers added}.
+proc clock_leaf_split {span_um} {
+  global block units
+  set span [expr {$span_um * $units}]
+  set split 0
+  set added 0
+  foreach leaf [clock_leaf_buffers] {
+    set inst [lindex $leaf 0]
+    set master [$inst getMaster]
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set groups [leaf_groups $items $span]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr split
+    set index 0
+    foreach group $groups {
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) - [$master getWidth] / 2.0)}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) - [$master getHeight] / 2.0)}]
+      if {$index == 0} {
+        $inst setLocation $x $y
+      } else {
+        set name clkbuf_split_[incr ::leaf_split_count]
+        set copy [odb::dbInst_create $block $master $name]
+        set copy_net [odb::dbNet_create $block ${name}_net]
+        $copy_net setSigType CLOCK
+        foreach iterm [$copy getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect [$input getNet]
+          } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $copy_net
+          }
+        }
+        foreach item $group {
+          [lindex $item 0] disconnect
+          [lindex $item 0] connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr added
+      }
+      incr index
+    }
+    utl::info FLW 407 [format "clock: leaf %s split into %d groups" [$inst getName] [llength $groups]]
+  }
+  return [list $split $added]
+}
+
+# ---- static test ports ---------------------------------------------
+
+# Each group of a static port's loads within the leaf span gets a buffer
+# at its middle, fed by a chain of buffers from the port at most step_um
+# apart. Returns the number of buffers.
+proc static_port_tree {port span_um step_um master_name} {
+  global block units
+  set master [[ord::get_db] findMaster $master_name]
+  set bterm [$block findBTerm $port]
+  if {$master eq "NULL" || $bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock: no port $port or no buffer $master_name for its tree"
+  }
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getBBox]
+      lappend items [list $iterm [expr {([$load xMin] + [$load xMax]) / 2}] [expr {([$load yMin] + [$load yMax]) / 2}]]
+    }
+  }
+  if {![llength $items]} {
+    error "clock: port $port drives no load"
+  }
+  set core [$block getCoreArea]
+  set step [expr {$step_um * $units}]
+  set count 0
+  foreach group [leaf_groups $items [expr {$span_um * $units}]] {
+    set gx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+    set gy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group])}]
+    set hops [expr {max(1, int(ceil((abs($gx - $px) + abs($gy - $py)) / double($step))))}]
+    set driver $net
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set x [expr {round($px + ($gx - $px) * $hop / double($hops) - [$master getWidth] / 2.0)}]
+      set y [expr {round($py + ($gy - $py) * $hop / double($hops) - [$master getHeight] / 2.0)}]
+      set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+      set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+      set name static_${port}_$count
+      set inst [odb::dbInst_create $block $master $name]
+      set out_net [odb::dbNet_create $block ${name}_net]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $driver
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $out_net
+        }
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set driver $out_net
+      incr count
+    }
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $driver
+    }
+  }
+  utl::info FLW 408 [format "clock: static port %s, %d loads in %d groups, %d buffers" \
+    $port [llength $items] [llength [leaf_groups $items [expr {$span_um * $units}]]] $count]
+  return $count
+}
+
 # ---- register tree -------------------------------------------------
+
+set static_buffers 0
+foreach port $static_ports {
+  incr static_buffers [static_port_tree $port $clock_leaf_span_um $static_port_step_um $static_port_buffer]
+}
 
 # The bank pins stay off the tree: the tree builder would put them on a
 # macro tree of its own and balance them by its own reading of the view.
@@ -377,6 +546,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -apply_ndr none \
   -repair_clock_nets
+set leaf_split_count 0
+set leaf_split [clock_leaf_split $clock_leaf_span_um]
 detailed_placement
 
 # ---- gated branches ------------------------------------------------

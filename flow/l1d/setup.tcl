@@ -110,6 +110,24 @@ set bank_clock_pin      clk
 set bank_skew_ps        30
 set bank_trim_ps        10
 set clock_feed_ndr      {*2}
+# No leaf's registers span more than this either way (clock.tcl): the
+# tree builder left two gated leaves over 74 um rows, read 94 ps at TT
+# once routed (run top-60)
+set clock_leaf_span_um  30
+
+# ---- static test ports ---------------------------------------------
+
+# Held constant in every mode that the flow times, these ports get no
+# port buffer and no repair (open.tcl), and scan_mode reaches the reset
+# synchronizers at both edges of the block (276 um of wire and 0.375 ns
+# of slew at SS, run eco-top-60). The tree's plan gives each group of
+# their loads a buffer, fed by a chain of buffers from the port at most
+# the step apart (clock.tcl). Lifting the case analysis instead timed
+# scan_mode into every register of the reset domain, 251 ps short at
+# the tree stage.
+set static_ports        {scan_mode}
+set static_port_step_um 60
+set static_port_buffer  BUFx4_ASAP7_75t_L
 
 # ---- repair after the tree -----------------------------------------
 
@@ -142,6 +160,13 @@ set grt_setup_margin_ps 40
 # Hold lost 12 ps from global route to extraction on the same run.
 set grt_hold_margin_ps  15
 set drt_end_iteration   64
+# The ECO stage's buffers are timed before the route that follows them
+# moves every wire: outputs repaired to 10% inside the slew limit read
+# up to 2% over it once routed (run eco-top-60), and the route of a
+# gated leaf left one endpoint 7.3 ps short of hold after the stage's
+# hold repair (run top-60), so the top's stage aims further inside both.
+set eco_repair_margin_pct 20
+set eco_hold_margin_ps    10
 
 # ---- filler --------------------------------------------------------
 
