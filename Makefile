@@ -27,6 +27,11 @@ ECO_ROUTE_MODE_$(BANK)  ?= none
 ECO_ROUTE_MODE_$(TOP)   ?= full
 ECO_PORT_HOLD_MARGIN_$(BANK) ?= 0
 ECO_PORT_HOLD_MARGIN_$(TOP)  ?= 20
+# The top's repair also bounds wire length in um, because the nets that
+# the stage creates have no extracted wires and their slew went unseen
+# until the route (runs/closure.rst, section 7). 0 sets no bound.
+ECO_MAX_WIRE_$(BANK) ?= 0
+ECO_MAX_WIRE_$(TOP)  ?= 90
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
@@ -145,12 +150,13 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sha256
 
 # timing ECO on extracted wires: repair, legalize, reroute the touched nets
 $$($(1)_DIR)/5_3_eco.sha256: $$($(1)_DIR)/5_route.odb $(2) FORCE
-	@STAMP_TEXT="$$(ECO_ROUTE_MODE_$(1)) $$(ECO_PORT_HOLD_MARGIN_$(1))" scripts/stamp $$@ $$($(1)_DIR)/5_route.odb $(2) $(COMMON) \
+	@STAMP_TEXT="$$(ECO_ROUTE_MODE_$(1)) $$(ECO_PORT_HOLD_MARGIN_$(1)) $$(ECO_MAX_WIRE_$(1))" scripts/stamp $$@ $$($(1)_DIR)/5_route.odb $(2) $(COMMON) \
 	  flow/common/checks.tcl flow/common/4_cts.tcl flow/common/5_3_eco.tcl $$($(1)_SETUP) $$($(1)_SDC)
 
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/5_3_eco.sha256
 	$$(call run,$(1),5_3_eco_plan,env ECO_STEP=plan ECO_ROUTE_MODE=$$(ECO_ROUTE_MODE_$(1)) \
-	  ECO_PORT_HOLD_MARGIN_PS=$$(ECO_PORT_HOLD_MARGIN_$(1)) $(OPENROAD) flow/common/5_3_eco.tcl)
+	  ECO_PORT_HOLD_MARGIN_PS=$$(ECO_PORT_HOLD_MARGIN_$(1)) ECO_MAX_WIRE_UM=$$(ECO_MAX_WIRE_$(1)) \
+	  $(OPENROAD) flow/common/5_3_eco.tcl)
 	$$(call run,$(1),5_3_eco,env ECO_STEP=apply $(OPENROAD) flow/common/5_3_eco.tcl)
 	@cat $$($(1)_DIR)/5_3_eco.rpt
 

@@ -42,6 +42,7 @@ foreach {name value} {
   eco_repair_margin_pct  10
   eco_port_hold_margin_ps 0
   eco_port_setup_guard_ps 20
+  eco_max_wire_um        0
 } {
   if {![info exists $name]} {
     set $name $value
@@ -57,6 +58,12 @@ if {[info exists ::env(ECO_ROUTE_MODE)] && $::env(ECO_ROUTE_MODE) ne ""} {
 # make passes the level's port hold margin too, also counted in its stamp.
 if {[info exists ::env(ECO_PORT_HOLD_MARGIN_PS)] && $::env(ECO_PORT_HOLD_MARGIN_PS) ne ""} {
   set eco_port_hold_margin_ps $::env(ECO_PORT_HOLD_MARGIN_PS)
+}
+
+# make passes the level's wire length bound for the repair (0 for none),
+# counted in its stamp as well.
+if {[info exists ::env(ECO_MAX_WIRE_UM)] && $::env(ECO_MAX_WIRE_UM) ne ""} {
+  set eco_max_wire_um $::env(ECO_MAX_WIRE_UM)
 }
 
 if {$eco_route_mode ni {incremental full none}} {
@@ -428,17 +435,18 @@ if {$step eq "apply"} {
   set eco_corners [list $setup_corner $hold_corner $slew_corner]
   if {[file exists $out/5_3_eco-routed.odb]} {
     flow_open_db $out/5_3_eco-routed.odb $eco_corners
-    flow_post_tree_timing
     set block [ord::get_db_block]
     source $out/5_3_eco.swaps_routed.tcl
   } else {
     flow_open_db $out/5_route.odb $eco_corners
-    flow_post_tree_timing
     set block [ord::get_db_block]
     source $swaps
   }
   flow_save 5_3_eco
+  # The SDC after the extraction, so that the report's port reference is
+  # picked on the extracted wires (see the plan below)
   eco_extract
+  flow_post_tree_timing
   set handle [open $out/5_3_eco.rpt a]
   lassign [flow_cell_area] cells area
   flow_report $handle "cells"           $cells
@@ -466,9 +474,22 @@ file delete -force $out/5_3_eco-routed.odb $out/5_3_eco-failed.odb $out/5_3_eco.
   $out/5_3_eco.swaps_routed.tcl
 set eco_corners [list $setup_corner $hold_corner]
 flow_open_db $out/5_route.odb $eco_corners
-flow_post_tree_timing
 set block [ord::get_db_block]
-eco_extract
+# Port budgets count from the register nearest the mean clock arrival
+# (the SDC's at_mean_arrival), picked when the SDC is read. Read before
+# the extraction, the pick is made on wires of no length: at the top it
+# left the stage 20 register inputs within 20 ps of hold at its ports
+# where sign-off, which picks on the extracted wires, found 192 endpoints
+# short of hold at FF (run top-61). The modes with buffers, which repair
+# hold at the ports, read the SDC after the extraction; the swaps-only
+# mode keeps the order in which the closed bank was built.
+if {$eco_route_mode eq "none"} {
+  flow_post_tree_timing
+  eco_extract
+} else {
+  eco_extract
+  flow_post_tree_timing
+}
 lassign [eco_slacks] setup_start hold_start
 set slew_start [sta::max_slew_violation_count]
 set cap_start  [sta::max_capacitance_violation_count]
@@ -536,9 +557,19 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 lassign [eco_snapshot] insts_before nets_before
 
-global_route -start_incremental
+if {$eco_route_mode ne "full"} {
+  global_route -start_incremental
+}
 set port_cells [eco_port_hold_cells $port_todo]
-repair_design -slew_margin $eco_repair_margin_pct -cap_margin $eco_repair_margin_pct
+# The nets that the stage and the repair create have no extracted wires,
+# and the timer sees only their pins: a BUFx6f that repair put on 15
+# loads read 435 ps of slew once routed (run top-61). A bound on wire
+# length, which repair takes from the placement's geometry, buffers them.
+set repair_args [list -slew_margin $eco_repair_margin_pct -cap_margin $eco_repair_margin_pct]
+if {$eco_max_wire_um > 0} {
+  lappend repair_args -max_wire_length $eco_max_wire_um
+}
+repair_design {*}$repair_args
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0 \
   -max_buffer_percent $eco_buffer_pct
 
@@ -598,7 +629,16 @@ if {$eco_route_mode eq "full"} {
   set rerouted [lmap net [eco_signal_nets] {$net getName}]
 }
 eco_destroy_wires $rerouted
-global_route -end_incremental
+if {$eco_route_mode eq "full"} {
+  # A full route takes a new global route as well. The incremental one,
+  # which may move only the changed nets, was still in its maze passes
+  # after 40 minutes on the 5,309 nets of a stage that added 3,065 cells
+  # (the late change's top, after top-61); the first global route of
+  # the top cleared its overflow in 10 passes.
+  global_route -congestion_iterations $grt_congestion_iterations -allow_congestion -verbose
+} else {
+  global_route -end_incremental
+}
 set route $eco_route_mode
 set route_seconds 0
 set result [eco_route]
