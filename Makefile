@@ -27,11 +27,14 @@ ECO_ROUTE_MODE_$(BANK)  ?= none
 ECO_ROUTE_MODE_$(TOP)   ?= full
 ECO_PORT_HOLD_MARGIN_$(BANK) ?= 0
 ECO_PORT_HOLD_MARGIN_$(TOP)  ?= 20
-# The top's repair also bounds wire length in um, because the nets that
-# the stage creates have no extracted wires and their slew went unseen
-# until the route (runs/closure.rst, section 7). 0 sets no bound.
+# A bound on wire length in um for the stage's repair, since the nets
+# that the stage creates have no extracted wires and their slew goes
+# unseen until the route. 0 sets none. At 90 um the top's repair added
+# 2,384 buffers, and its incremental global route had not ended after
+# about 35 minutes (runs/closure.rst, section 7.5), so no level sets
+# one yet.
 ECO_MAX_WIRE_$(BANK) ?= 0
-ECO_MAX_WIRE_$(TOP)  ?= 90
+ECO_MAX_WIRE_$(TOP)  ?= 0
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:

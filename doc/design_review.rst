@@ -13,8 +13,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later from the same material
 (rows S1 to S3). Rows after R11 were found during the design. Rows E1 to E6
 are from the review of the late change (the specification, section 11)
-against the specification, made before its RTL was written. Rows C1 to C10
-are faults of the flow found in the first routed and signed-off layouts.
+against the specification, made before its RTL was written, and row E7 from
+its sign-off run. Rows C1 to C13 are faults of the flow found in the routed
+and signed-off layouts.
 Each finding is
 a failing case worked through the plan, with its fix and the test or run that
 covers it. Bench runs are named by their plusargs, and flow runs by their
@@ -144,6 +145,11 @@ records in ``runs/``. The findings are listed in the following table.
      - medium
      - None in the RTL. The top is timed with the new bank views against the bank's input budget.
      - The ECO bank's sign-off run, with the top timed on its views
+   * - E7
+     - From an all-ones power-up, every way's prediction tag equals the new hash of an all-ones address (the frozen hash gives 0 there), so the one-hot assertion on the prediction fires before reset in the gate-level runs of the top (24 runs; the 72 from random power-up states pass).
+     - low
+     - The assertion is checked only out of reset (gated by ``rst_q``), in the ECO RTL patch. Synthesis ignores assertions, and the ECO bank's layout stage came out byte-identical.
+     - ``signoff run signoff/l1d_eco.toml --only gatesim`` on eco-top-60's netlists with the new patch (every run passes), and the ECO bank's whole sign-off run at commit b0c3a69 (PASS), ``runs/closure.rst``, section 7.4
    * - C1
      - Global route passed nets that extraction read slower: setup fell 20 ps in the bank and 90 ps at the top, and 227 pins missed slew.
      - high
@@ -192,5 +198,20 @@ records in ``runs/``. The findings are listed in the following table.
    * - C10
      - Two gated clock leaves at the top (``u_regs.access_clk``, ``u_shadow3.pipe[0]``) read 92.2 and 86.9 ps of slew at TT against 60 with a BUFx24 driver: the tree put the driver at one end of a 74 um row of sinks, so the slew comes from the wire.
      - medium
-     - Moving and stepping up the drivers in the ECO stage was tried (run top-59) and lengthened their routed nets, losing 50 ps of hold; it was not kept. The fix belongs in the tree's plan (a span bound per leaf, splitting its sinks), which needs the top rebuilt from the tree stage.
-     - Open, ``signoff/pending``
+     - The tree's plan splits every register leaf whose sinks span more than 30 um either way at its widest gap; the driver moves to the middle of its group and a copy of it, fed from the same net, drives each other group (26 leaves, 28 buffers). Moving and stepping up the drivers in the ECO stage (run top-59) had lengthened their routed nets and lost 50 ps of hold, and was not kept.
+     - Run top-61: worst leaf slew at TT 32.3 ps at the tree stage and 43.3 ps at global route (57.9 and 109.9 ps on top-58's tree), 35.5 ps after the ECO stage, and no clock pin over the limit in the sign-off run (``runs/closure.rst``, section 7)
+   * - C11
+     - The top's ``scan_mode`` port net ran 276 um unbuffered from the port on the east edge to a reset synchronizer on the west edge, 0.375 ns of slew at SS against 0.32 (run eco-top-60). The SDC holds it constant, and the flow's port buffering and repair skip a constant net.
+     - medium
+     - The tree's plan buffers each port held constant (``static_ports``): a buffer at the middle of each group of loads within 30 um, fed by a chain of buffers at most 60 um apart (6 buffers for ``scan_mode``). Lifting its case analysis in the flow, as for the scan enable, was tried first and timed ``scan_mode`` into the reset of both clock domains, 251 ps short at the tree stage, and was not kept.
+     - Run top-61: no ``scan_mode`` pin over the slew limit in the flow's final report or in the sign-off run (``runs/closure.rst``, section 7)
+   * - C12
+     - The top's ECO stage repaired slew to 10% inside the limit before its route, and the full route then left outputs up to 2% over the limit (run eco-top-60). With 20% and a driver swap after the route, top-61 still left 17 pins over it, on two nets that the stage's own repair created: the timer sees no wire on a net until it is routed (a BUFx6f on 15 loads read 0.435 ns).
+     - medium
+     - The top's stage repairs 20% inside the limits with a 10 ps hold margin, and after its route swaps the LVT driver of each net over the slew limit to SLVT where its output keeps the hold guard. A wire length bound on the repair (90 um) cleared the 17 pins on top-61's database but added 2,384 buffers, and the late change's route with it failed (run eco-top-61); make sets none. Open.
+     - Runs top-61 and eco-top-61, ``runs/closure.rst``, sections 7.2 and 7.5; ``signoff/pending``
+   * - C13
+     - The SDC's port reference, the register nearest the mean clock arrival, is picked when the SDC is read. The ECO stage read it before the extraction, so its pick was made on wires of no length: on top-61 its port hold repair saw 20 inputs within 20 ps of hold, where sign-off found 192 endpoints up to 18.5 ps short at FF.
+     - high
+     - In the modes with buffers the stage reads the SDC after the extraction (427 inputs within 20 ps on the same database, hold -18.2 ps at FF, as sign-off reads it). No layout has yet been routed clean with it.
+     - Run eco-top-61's plan step, ``runs/closure.rst``, sections 7.3 and 7.5; open in ``signoff/pending``

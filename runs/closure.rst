@@ -445,3 +445,196 @@ list. ``make flat-timing-eco`` on the sign-off outputs of eco-bank-6 and
 eco-top-60 then PASSES its 8 checks: functional setup +6.3 ps at SS and
 +192.8 ps at TT, functional hold +6.1 ps at TT and +3.7 ps at FF, and
 shift setup and hold at every corner (worst +13.2 ps of hold at FF).
+
+7. Top rebuilt with a leaf span bound (run top-61)
+==================================================
+
+Run top-61 rebuilt the top from synthesis at commit b0c3a69's content
+(``make final-l1d views-l1d``, 8 threads): the tree's plan now bounds
+every register leaf's span and buffers the ports that the SDC holds
+constant, and the ECO stage swaps the driver of each net left over the
+slew limit after its route and, at the top, repairs 20% inside the
+limits with a 10 ps hold margin.
+
+7.1 Clock leaves and scan_mode at the tree stage
+------------------------------------------------
+
+The tree builder had left two gated leaves at the ends of 74 um rows of
+sinks (review row C10), and ``scan_mode``, held at 0 by the SDC, ran
+276 um unbuffered to the reset synchronizer on the west edge (0.375 ns at
+SS in run eco-top-60; the flow's port buffering and repair skip a
+constant net). After ``clock_tree_synthesis`` the plan now splits each
+register leaf whose sinks span more than 30 um either way at its widest
+gap; the driver moves to the middle of its own group and a copy of it,
+fed from the same net, drives each other group. Each port in
+``static_ports`` gets a buffer at the middle of each group of its loads,
+fed by a chain of buffers at most 60 um apart.
+
+A first trial lifted the SDC's case analysis on ``scan_mode`` in the flow,
+as for the scan enable. It timed ``scan_mode`` (625 ps of input delay)
+through the reset synchronizers into the register port's clock domain:
+setup at the tree stage read -425.5 ps before repair and -250.9 ps after,
+on ``scan_mode`` to ``u_regs.reg_rdata[8]``. That build was stopped at
+global route and not kept.
+
+=============================== ========== ==========
+Figure                          top-58     top-61
+=============================== ========== ==========
+Leaves split, buffers added     none       26, 28
+scan_mode buffers               none       6
+Worst leaf slew, TT, tree (ps)  57.9       32.3
+Worst leaf slew, TT, grt (ps)   109.9      43.3
+Leaf drivers stepped up         n/a        0
+Register clock skew, SS, tree   n/a        34.9
+Register clock skew, SS, grt    n/a        71.9
+Setup at grt, SS (ps)           +39.4      +31.6
+Hold at grt, FF (ps)            +13.1      +7.1
+=============================== ========== ==========
+
+The stages took 335 s (tree), 845 s (global route) and 60.0 minutes
+(detailed route, 22.3 GB, 0 violations). The extracted route read setup
+-50.2 ps and hold +5.9 ps, with 17 slew misses by the flow's count.
+
+7.2 ECO stage of top-61
+-----------------------
+
+The stage swapped 537 cells to SLVT (setup +8.8 ps), found 20 register
+inputs that an input port reaches within 20 ps of hold, added 92 buffers
+and 20 port delay cells, resized 52 cells and routed every net again from
+the guides in 52.5 minutes to 0 violations. After the route setup read
+-15.6 ps and hold +9.0 ps; 20 more swaps (one of them for slew) gave
+setup +11.8 ps and hold +9.0 ps. The worst clock leaf reads 35.5 ps at TT
+(94.4 ps on top-60), but 17 pins stood over the slew limit.
+
+The 17 pins are the loads of two nets whose drivers the stage's own
+repair added before the route: ``load_slew11888`` (a BUFx6f) on 15 loads
+and 49.9 fF of wire, 0.435 ns at SS, and ``load_slew11872`` (a BUFx2) on
+5 loads and 30.9 fF. The timer saw no wire on them: the stage reads the
+extracted parasitics, and a net that it or the repair creates has none
+until it is routed. The driver swap after the route found these drivers
+already SLVT. A probe that estimated every net from placement and read
+the extraction over it again stopped in the repair with EST-0104
+(inconsistent parasitics state), so the repair cannot mix the two. A
+bound on wire length, which the repair takes from the placement's
+geometry, was probed on top-61's final database at SS and FF:
+
+============ ============= ============= ============= =============
+Bound (um)   Buffers added Slew misses   Setup SS (ps) Hold FF (ps)
+============ ============= ============= ============= =============
+none         n/a           17            +11.8         +9.0
+80           2,694         0             +12.0         +7.3
+90           2,383         0             +11.8         +7.3
+100          1,390         12            +11.8         +7.3
+120          909           12            +11.8         +8.7
+160          397           12            +11.8         +9.0
+============ ============= ============= ============= =============
+
+The top's stage now takes a bound of 90 um (``ECO_MAX_WIRE_l1d``; 0 for
+the bank).
+
+7.3 Sign-off and own checks on top-61
+-------------------------------------
+
+``signoff run signoff/l1d.toml --record`` on top-61 (commit b0c3a69's
+content) first read SIGNOFF FAIL on one item, ``clocks``: every clock pin
+met the slew limit, and the check failed because the pending row for the
+clock slew had nothing left under it. With the row gone and the pending
+rows renewed, the run again with ``--record`` reads SIGNOFF OPEN: 26
+checks pass, drc and mutants among them (41 minutes in all at ``-j 4``),
+and three are open:
+
+* ``slack``: hold at the input ports, -18.5 ps at FF on 192 endpoints,
+  -20.2 ps at SS and -18.4 ps at TT. Setup passes.
+* ``electrical``: the 17 pins of section 7.2 at SS, 12 at TT and 10 at FF.
+* ``levels``: the frozen bank's own run is OPEN.
+
+The hold misses come from the port reference. The SDC counts port budgets
+from the register nearest the mean clock arrival
+(``at_mean_arrival``), which is picked when the SDC is read. The ECO
+stage read the SDC before it read the extraction, so its pick was made
+on wires of no length (``u_dtlb.held_page[0]``); sign-off reads the SDC
+with the extracted wires, one corner a session, and picked
+``u_regs.mispredicts[3]`` at SS, ``u_agu1.i_base[35]`` at TT and
+``u_agu1.i_age[2]`` at FF, whose early arrival at FF is 307.5 ps. The
+stage's port hold repair therefore saw 20 inputs within 20 ps of hold,
+where sign-off found 192 short. In the modes with buffers the stage now
+reads the SDC after the extraction; on top-61's database it then reads
+hold -18.2 ps at FF and 427 inputs within 20 ps, as sign-off does. Run
+top-60 had not shown the gap; the reference it picked happened to lie
+near the mean. The final stage's report still reads the SDC before the
+extraction, which changes only its figures.
+
+``make scan-sim`` (46 checks), ``make reset-sim`` (8) and ``make
+idle-power`` (5) pass on top-61's final netlists with the frozen bank:
+3.264 loads a cycle, a load-to-use of 6 cycles and an idle ratio of
+7.35% (2.073 mW against 28.201 mW, an estimate). ``make flat-timing`` on
+the sign-off outputs of bank-route-5 and top-61 fails on hold: setup
+passes at +11.6 ps (SS), functional hold reads -38.3 ps at TT (375
+endpoints) and -31.5 ps at FF (378), and shift hold -2.6 ps at FF on two
+endpoints, all from input ports, which the flat netlist's later mean
+(section 6.1) adds to the reference gap above. ``runs/l1d_final.png`` is
+now top-61's final GDS, drawn by ``make pictures``.
+
+7.4 The late change's assertion and bank
+----------------------------------------
+
+The gate-level runs of ``signoff/l1d_eco.toml`` from an all-ones power-up
+had stopped at the bank's one-hot assertion before reset (section 6.5).
+The ECO patch now checks it only out of reset (review row E7). ``signoff
+run signoff/l1d_eco.toml --only gatesim`` on eco-top-60's netlists with
+the new patch passed every run: 24 of its 25 items passed, and the 25th
+failed only because the pending row for it had nothing left under it.
+The row is gone. Section 6.5 said that the assertion's
+logic is part of the synthesized netlist; synthesis ignores assertions,
+yet the edit changed the mapped netlist of the ECO bank (12,599 to 12,165
+cells), and the cause was not looked into. The ECO bank's stage takes only
+the new flops' names from it: it ran again (61.8 minutes) and wrote a
+database byte-identical to eco-bank-6's, so nothing after it ran.
+``signoff run signoff/l1d_bank_eco.toml --record`` on it (commit b0c3a69)
+reads SIGNOFF PASS, 29 checks.
+
+7.5 Late change at the top on top-61 (run eco-top-61), failed
+-------------------------------------------------------------
+
+``make eco-final-l1d eco-views-l1d`` timed top-61's database on the ECO
+bank's views with the stage reading the SDC after the extraction and a
+wire length bound of 90 um on its repair (commit b029113). The stage read
+setup +11.8 ps, hold -18.2 ps at FF (the port reference of section 7.3)
+and 20 slew misses, found 427 register inputs from ports within 20 ps of
+hold, and added 3,065 cells: 427 port delay cells, 2,384 buffers on 1,801
+nets longer than the bound, 254 hold buffers and the slew repair's own.
+
+Two trials came first. The first, before the SDC's order was changed,
+was stopped once the reference was understood. The
+second ended the incremental global route, as the stage did before; it
+was still in its maze passes after about 35 minutes on 5,309 changed nets, and
+was stopped. The run recorded here took a new global route of every net
+instead, which cleared its overflow in 13 passes; the detailed route took
+53.2 minutes to 0 violations (61.2 minutes for the plan step in all,
+23.7 GB).
+
+=============================== ========== ===========
+Figure                          top-61 eco eco-top-61
+=============================== ========== ===========
+Setup at SS, before swaps (ps)  -15.6      -135.8
+Setup at SS (ps)                +11.8      -23.2
+Hold at FF (ps)                 +9.0       -27.0
+Slew misses (flow's count)      17         14
+Register clock skew, SS (ps)    74.1       85.6
+Worst clock leaf slew, TT (ps)  35.5       37.0
+=============================== ========== ===========
+
+Every hold miss at the top of the report ends at ``u_shadow3.pipe[1]``,
+the gated leaf whose capture clock the full route of top-60 had also
+moved (section 6.3), and the worst setup path is stage T. Whether the new
+global route or the 3,065 cells moved that leaf was not separated. The
+database was not signed off, and its figures replace none in the README.
+The stage is back to ending the incremental global route, and make sets
+no wire length bound (``ECO_MAX_WIRE_l1d=0``), so that the top's slew
+misses on the stage's own new nets stay open. A bound that applies only
+to the nets that the stage creates, and a route that keeps the clock
+nets' wires, are the next steps; neither was built.
+
+The late change's sign-off figures in ``runs/signoff.csv`` are still
+those of run eco-top-60 (section 6.6), whose database this run replaced
+in the build folder.

@@ -51,6 +51,11 @@ top-58       535ea8a    ``l1d``      drt      -36.2   -1,074.7 -2.8     n/a     
 top-58       535ea8a    ``l1d``      eco      +10.5   0        -2.8     n/a      0     5,479.3
 top-59       cdaa3ea+   ``l1d``      eco      -79.1   -253.8   -50.1    n/a      0     n/a
 top-60       fb4ca20    ``l1d``      eco      +8.3    0        -7.3     n/a      0     5,494.1
+top-61       b0c3a69    ``l1d``      cts      +11.6   0        +9.5     n/a      n/a   5,322.3
+top-61       b0c3a69    ``l1d``      grt      +31.6   0        +7.1     0        n/a   5,413.9
+top-61       b0c3a69    ``l1d``      drt      -50.2   -1,590.9 +5.9     n/a      0     5,413.9
+top-61       b0c3a69    ``l1d``      eco      +11.8   0        +9.0     n/a      0     5,422.7
+eco-top-61   b029113    ``l1d``      eco      -23.2   -23.2    -27.0    n/a      0     5,664.2
 ============ ========== ============ ======== ======= ======== ======== ======== ===== ==========
 
 Run ``place-1`` is recorded in ``first_placement.rst``. Run ``place-2`` is the
@@ -76,6 +81,13 @@ the global-route repair.
 Run ``route-4`` was routed and taken through the ECO stage, and run
 ``top-55`` was built on its views; both are recorded in
 ``signoff_pass.rst``, with the whole sign-off runs made on them.
+
+Run top-61 rebuilt the top from synthesis with the leaf span bound and
+the static-port buffers, and run eco-top-61 is the late change at the top
+on it; both are recorded in ``closure.rst``, section 7. Top-61's hold
+figures are the flow's, whose port reference sign-off did not share
+(section 7.3); eco-top-61's stage read it as sign-off does, and that run
+failed (section 7.5).
 
 Runs top-59 and top-60 are the top's ECO stage with buffers and a full
 route on top-58's routed database, recorded in ``closure.rst``, section 6.

@@ -1,19 +1,19 @@
 name,figure,value
 l1d,bench_load_to_use_cycles,6
 l1d,bench_loads_per_cycle,3.264
-l1d,cell_area_um2,5446.13
+l1d,cell_area_um2,5374.73
 l1d,core_area_um2,68221.3
 l1d,die_area_um2,68221.3
 l1d,excepted_endpoints,634
 l1d,exceptions,20
-l1d,hold_slack_ns,-0.007316
+l1d,hold_slack_ns,-0.020179
 l1d,max_delays_ns,1.25
 l1d,period_ns,1.25
-l1d,power_mw,95.612
-l1d,setup_slack_ns,0.008307
+l1d,power_mw,95.5107
+l1d,setup_slack_ns,0.011845
 l1d,synth_cells,36563
 l1d,timed_endpoints,22728
-l1d,wire_length_um,619958
+l1d,wire_length_um,616410
 l1d_bank,bench_load_to_use_cycles,6
 l1d_bank,bench_loads_per_cycle,3.264
 l1d_bank,cell_area_um2,2369.95
@@ -39,7 +39,7 @@ l1d_bank_eco,hold_slack_ns,0.00451
 l1d_bank_eco,period_ns,1.25
 l1d_bank_eco,power_mw,10.5215
 l1d_bank_eco,setup_slack_ns,0.032661
-l1d_bank_eco,synth_cells,12599
+l1d_bank_eco,synth_cells,12165
 l1d_bank_eco,timed_endpoints,11676
 l1d_bank_eco,wire_length_um,112819
 l1d_eco,bench_load_to_use_cycles,6

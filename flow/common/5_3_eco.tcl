@@ -557,14 +557,15 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 lassign [eco_snapshot] insts_before nets_before
 
-if {$eco_route_mode ne "full"} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 set port_cells [eco_port_hold_cells $port_todo]
 # The nets that the stage and the repair create have no extracted wires,
 # and the timer sees only their pins: a BUFx6f that repair put on 15
 # loads read 435 ps of slew once routed (run top-61). A bound on wire
-# length, which repair takes from the placement's geometry, buffers them.
+# length, which repair takes from the placement's geometry, buffers them,
+# but it applies to every net: at 90 um it added 2,384 buffers at the
+# top, whose incremental global route had not ended after about 35
+# minutes (runs/closure.rst, section 7.5). make sets no bound for now.
 set repair_args [list -slew_margin $eco_repair_margin_pct -cap_margin $eco_repair_margin_pct]
 if {$eco_max_wire_um > 0} {
   lappend repair_args -max_wire_length $eco_max_wire_um
@@ -629,16 +630,12 @@ if {$eco_route_mode eq "full"} {
   set rerouted [lmap net [eco_signal_nets] {$net getName}]
 }
 eco_destroy_wires $rerouted
-if {$eco_route_mode eq "full"} {
-  # A full route takes a new global route as well. The incremental one,
-  # which may move only the changed nets, was still in its maze passes
-  # after 40 minutes on the 5,309 nets of a stage that added 3,065 cells
-  # (the late change's top, after top-61); the first global route of
-  # the top cleared its overflow in 10 passes.
-  global_route -congestion_iterations $grt_congestion_iterations -allow_congestion -verbose
-} else {
-  global_route -end_incremental
-}
+# The global route moves only the changed nets, also in full mode. A new
+# global route of every net was tried in run eco-top-61 (3,065 cells
+# added): the detailed route then left hold 27 ps short at a gated leaf's
+# registers and setup 136 ps short before the swaps (runs/closure.rst,
+# section 7.5).
+global_route -end_incremental
 set route $eco_route_mode
 set route_seconds 0
 set result [eco_route]
