@@ -27,14 +27,13 @@ ECO_ROUTE_MODE_$(BANK)  ?= none
 ECO_ROUTE_MODE_$(TOP)   ?= full
 ECO_PORT_HOLD_MARGIN_$(BANK) ?= 0
 ECO_PORT_HOLD_MARGIN_$(TOP)  ?= 20
-# A bound on wire length in um for the stage's repair, since the nets
-# that the stage creates have no extracted wires and their slew goes
-# unseen until the route. 0 sets none. At 90 um the top's repair added
-# 2,384 buffers, and its incremental global route had not ended after
-# about 35 minutes (runs/closure.rst, section 7.5), so no level sets
-# one yet.
+# A bound on wire length in um for the nets that the stage creates or
+# changes, since they have no extracted wires and their slew goes unseen
+# until the route. 0 sets none. On every net, 90 um added 2,384 buffers at
+# the top (runs/closure.rst, section 7.5); the stage now bounds only its
+# own nets. The bank adds no buffers (ECO_ROUTE_MODE none).
 ECO_MAX_WIRE_$(BANK) ?= 0
-ECO_MAX_WIRE_$(TOP)  ?= 0
+ECO_MAX_WIRE_$(TOP)  ?= 90
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:

@@ -60,8 +60,8 @@ if {[info exists ::env(ECO_PORT_HOLD_MARGIN_PS)] && $::env(ECO_PORT_HOLD_MARGIN_
   set eco_port_hold_margin_ps $::env(ECO_PORT_HOLD_MARGIN_PS)
 }
 
-# make passes the level's wire length bound for the repair (0 for none),
-# counted in its stamp as well.
+# make passes the level's wire length bound for the nets that the stage
+# creates or changes (0 for none), counted in its stamp as well.
 if {[info exists ::env(ECO_MAX_WIRE_UM)] && $::env(ECO_MAX_WIRE_UM) ne ""} {
   set eco_max_wire_um $::env(ECO_MAX_WIRE_UM)
 }
@@ -559,20 +559,40 @@ lassign [eco_snapshot] insts_before nets_before
 
 global_route -start_incremental
 set port_cells [eco_port_hold_cells $port_todo]
-# The nets that the stage and the repair create have no extracted wires,
-# and the timer sees only their pins: a BUFx6f that repair put on 15
-# loads read 435 ps of slew once routed (run top-61). A bound on wire
-# length, which repair takes from the placement's geometry, buffers them,
-# but it applies to every net: at 90 um it added 2,384 buffers at the
-# top, whose incremental global route had not ended after about 35
-# minutes (runs/closure.rst, section 7.5). make sets no bound for now.
-set repair_args [list -slew_margin $eco_repair_margin_pct -cap_margin $eco_repair_margin_pct]
-if {$eco_max_wire_um > 0} {
-  lappend repair_args -max_wire_length $eco_max_wire_um
-}
-repair_design {*}$repair_args
+repair_design -slew_margin $eco_repair_margin_pct -cap_margin $eco_repair_margin_pct
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0 \
   -max_buffer_percent $eco_buffer_pct
+
+# The nets that the stage and the repair create, or whose pins they
+# change, have no extracted wires that fit them, and the timer sees only
+# their pins: a BUFx6f that repair put on 15 loads read 435 ps of slew once
+# routed (run top-61). A bound on wire length, which repair takes from
+# the placement's geometry, buffers them. A bound on every net added 2,384
+# buffers at the top, on nets whose extracted slew was met (runs/closure.rst,
+# section 7.5), so the bound applies to those nets only: every other
+# signal net is marked do-not-touch for one more repair, and the marks
+# are taken off after it.
+set eco_bounded 0
+if {$eco_max_wire_um > 0} {
+  lassign [eco_snapshot] insts_mid nets_mid
+  set marked {}
+  foreach net [eco_signal_nets] {
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_mid $name]} {
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend marked $net
+      }
+    } else {
+      incr eco_bounded
+    }
+  }
+  utl::info FLW 541 "eco: wire bound of $eco_max_wire_um um on $eco_bounded new or changed nets, [llength $marked] nets kept"
+  repair_design -max_wire_length $eco_max_wire_um
+  foreach net $marked {
+    $net setDoNotTouch 0
+  }
+}
 
 # Every cell that was there and kept its master and place is locked, so
 # that only the new, resized and moved cells move, and the other wires
@@ -668,6 +688,7 @@ flow_report $handle "route"             $route
 flow_report $handle "buffers added"     $added
 flow_report $handle "cells resized"     $resized
 flow_report $handle "port hold delay cells" $port_cells
+flow_report $handle "nets under the wire bound" $eco_bounded
 flow_report $handle "nets routed again" [llength $rerouted]
 flow_report $handle "router time (min)" [format %.1f [expr {$route_seconds / 60.0}]]
 if {$result ne "ok"} {

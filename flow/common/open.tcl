@@ -101,10 +101,16 @@ proc flow_read_sdc {sdc_file} {
 # The SDC carries the clocks, port budgets and OCV derates. Its case
 # analysis on the scan enable is lifted in the flow: buffer_ports and
 # repair_design skip a constant net, which would leave the enable with
-# thousands of loads, and shift paths then get repaired too.
+# thousands of loads, and shift paths then get repaired too. A level that
+# sets repair_max_fanout bounds its nets' fanout for repair; the SDC
+# sets none.
 proc flow_timing_setup {{lift_cases 1}} {
-  global kit_rc_tcl sdc_func route_signal_layers route_clock_layers lifted_cases
+  global kit_rc_tcl sdc_func route_signal_layers route_clock_layers lifted_cases \
+    repair_max_fanout
   flow_read_sdc $sdc_func
+  if {[info exists repair_max_fanout] && $repair_max_fanout > 0} {
+    set_max_fanout $repair_max_fanout [current_design]
+  }
   if {$lift_cases} {
     foreach port $lifted_cases {
       unset_case_analysis [get_ports $port]

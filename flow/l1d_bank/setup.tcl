@@ -172,3 +172,11 @@ set clock_leaf_sizes {
 # because global route passed nets that missed them once extracted.
 set repair_slew_margin_pct 20
 set repair_cap_margin_pct  20
+
+# Repair bounds fanout at 32. Extraction reads the long nets of high
+# fanout slower than the estimate did, and the margin above did not
+# cover them: the fill way's select nets of 45 to 72 loads read 250 to
+# 333 ps of slew at FF against the limit of 320 ps once routed, the
+# worst on 59 loads whose 185 wire segments sum to 6.2 kOhm (run
+# bank-route-5).
+set repair_max_fanout 32
