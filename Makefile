@@ -26,14 +26,22 @@ CORNERS  := ss tt ff
 ECO_ROUTE_MODE_$(BANK)  ?= none
 ECO_ROUTE_MODE_$(TOP)   ?= full
 ECO_PORT_HOLD_MARGIN_$(BANK) ?= 0
-ECO_PORT_HOLD_MARGIN_$(TOP)  ?= 20
+ECO_PORT_HOLD_MARGIN_$(TOP)  ?= 35
+# Port delay cells are added only when an input stands under the trigger,
+# and then for every input within the margin. The full route moved one
+# port net's delay by 13 ps (run top-62), which the margin adds to the
+# flat netlist's later reference; the trigger keeps the late change's
+# pass over the closed top from routing again for inputs that kept
+# their margin. Empty: the margin.
+ECO_PORT_HOLD_TRIGGER_$(BANK) ?=
+ECO_PORT_HOLD_TRIGGER_$(TOP)  ?= 20
 # A bound on wire length in um for the nets that the stage creates or
 # changes, since they have no extracted wires and their slew goes unseen
 # until the route. 0 sets none. On every net, 90 um added 2,384 buffers at
 # the top (runs/closure.rst, section 7.5); the stage now bounds only its
 # own nets. The bank adds no buffers (ECO_ROUTE_MODE none).
 ECO_MAX_WIRE_$(BANK) ?= 0
-ECO_MAX_WIRE_$(TOP)  ?= 90
+ECO_MAX_WIRE_$(TOP)  ?= 60
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
@@ -152,12 +160,12 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sha256
 
 # timing ECO on extracted wires: repair, legalize, reroute the touched nets
 $$($(1)_DIR)/5_3_eco.sha256: $$($(1)_DIR)/5_route.odb $(2) FORCE
-	@STAMP_TEXT="$$(ECO_ROUTE_MODE_$(1)) $$(ECO_PORT_HOLD_MARGIN_$(1)) $$(ECO_MAX_WIRE_$(1))" scripts/stamp $$@ $$($(1)_DIR)/5_route.odb $(2) $(COMMON) \
+	@STAMP_TEXT="$$(ECO_ROUTE_MODE_$(1)) $$(ECO_PORT_HOLD_MARGIN_$(1)) $$(ECO_PORT_HOLD_TRIGGER_$(1)) $$(ECO_MAX_WIRE_$(1))" scripts/stamp $$@ $$($(1)_DIR)/5_route.odb $(2) $(COMMON) \
 	  flow/common/checks.tcl flow/common/4_cts.tcl flow/common/5_3_eco.tcl $$($(1)_SETUP) $$($(1)_SDC)
 
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/5_3_eco.sha256
 	$$(call run,$(1),5_3_eco_plan,env ECO_STEP=plan ECO_ROUTE_MODE=$$(ECO_ROUTE_MODE_$(1)) \
-	  ECO_PORT_HOLD_MARGIN_PS=$$(ECO_PORT_HOLD_MARGIN_$(1)) ECO_MAX_WIRE_UM=$$(ECO_MAX_WIRE_$(1)) \
+	  ECO_PORT_HOLD_MARGIN_PS=$$(ECO_PORT_HOLD_MARGIN_$(1)) ECO_PORT_HOLD_TRIGGER_PS=$$(ECO_PORT_HOLD_TRIGGER_$(1)) ECO_MAX_WIRE_UM=$$(ECO_MAX_WIRE_$(1)) \
 	  $(OPENROAD) flow/common/5_3_eco.tcl)
 	$$(call run,$(1),5_3_eco,env ECO_STEP=apply $(OPENROAD) flow/common/5_3_eco.tcl)
 	@cat $$($(1)_DIR)/5_3_eco.rpt

@@ -30,12 +30,13 @@ endef
 # ---- timing ECO on the ECO bank's views ----------------------------
 
 # The frozen top's mended database is the starting point. The stage
-# routes its buffers and sets its hold margin and wire bound as for the
-# frozen top (ECO_ROUTE_MODE_l1d, ECO_PORT_HOLD_MARGIN_l1d,
-# ECO_MAX_WIRE_l1d), and its stamp counts all three.
+# routes its buffers and sets its hold margin, trigger and wire bound as
+# for the frozen top (ECO_ROUTE_MODE_l1d, ECO_PORT_HOLD_MARGIN_l1d,
+# ECO_PORT_HOLD_TRIGGER_l1d, ECO_MAX_WIRE_l1d), and its stamp counts all
+# four.
 $(ECO_TOP_DIR)/5_3_eco.sha256: $(BUILD)/$(TOP)/5_3_eco.odb $(ECO_BANK_VIEWS) FORCE
 	@mkdir -p $(ECO_TOP_DIR)
-	@STAMP_TEXT="$(ECO_ROUTE_MODE_$(TOP)) $(ECO_PORT_HOLD_MARGIN_$(TOP)) $(ECO_MAX_WIRE_$(TOP))" scripts/stamp $@ $(BUILD)/$(TOP)/5_3_eco.odb $(ECO_BANK_VIEWS) $(COMMON) \
+	@STAMP_TEXT="$(ECO_ROUTE_MODE_$(TOP)) $(ECO_PORT_HOLD_MARGIN_$(TOP)) $(ECO_PORT_HOLD_TRIGGER_$(TOP)) $(ECO_MAX_WIRE_$(TOP))" scripts/stamp $@ $(BUILD)/$(TOP)/5_3_eco.odb $(ECO_BANK_VIEWS) $(COMMON) \
 	  flow/common/checks.tcl flow/common/4_cts.tcl flow/common/5_3_eco.tcl flow/$(TOP)/setup.tcl \
 	  constraints/$(TOP).func.sdc
 
@@ -43,7 +44,7 @@ $(ECO_TOP_DIR)/5_3_eco.odb: $(ECO_TOP_DIR)/5_3_eco.sha256
 	@cp $(BUILD)/$(TOP)/5_3_eco.odb $(ECO_TOP_DIR)/5_route.odb
 	@rm -f $(ECO_TOP_DIR)/5_3_eco.rpt $(ECO_TOP_DIR)/5_3_eco-routed.odb
 	$(call eco_top_run,5_3_eco_plan,env ECO_STEP=plan ECO_ROUTE_MODE=$(ECO_ROUTE_MODE_$(TOP)) \
-	  ECO_PORT_HOLD_MARGIN_PS=$(ECO_PORT_HOLD_MARGIN_$(TOP)) ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_$(TOP)) \
+	  ECO_PORT_HOLD_MARGIN_PS=$(ECO_PORT_HOLD_MARGIN_$(TOP)) ECO_PORT_HOLD_TRIGGER_PS=$(ECO_PORT_HOLD_TRIGGER_$(TOP)) ECO_MAX_WIRE_UM=$(ECO_MAX_WIRE_$(TOP)) \
 	  $(OPENROAD) flow/common/5_3_eco.tcl)
 	$(call eco_top_run,5_3_eco,env ECO_STEP=apply $(OPENROAD) flow/common/5_3_eco.tcl)
 	@cat $(ECO_TOP_DIR)/5_3_eco.rpt

@@ -41,6 +41,7 @@ foreach {name value} {
   eco_route_retries      2
   eco_repair_margin_pct  10
   eco_port_hold_margin_ps 0
+  eco_port_hold_trigger_ps {}
   eco_port_setup_guard_ps 20
   eco_max_wire_um        0
 } {
@@ -58,6 +59,20 @@ if {[info exists ::env(ECO_ROUTE_MODE)] && $::env(ECO_ROUTE_MODE) ne ""} {
 # make passes the level's port hold margin too, also counted in its stamp.
 if {[info exists ::env(ECO_PORT_HOLD_MARGIN_PS)] && $::env(ECO_PORT_HOLD_MARGIN_PS) ne ""} {
   set eco_port_hold_margin_ps $::env(ECO_PORT_HOLD_MARGIN_PS)
+}
+
+# make passes the level's port hold trigger too, also counted in its
+# stamp: the port delay cells are added only when some register input
+# stands under it, and then for every input within the margin. A full
+# route moves a port net's delay by up to 13 ps (run top-62), so the
+# margin covers that, and the trigger keeps a second pass over a closed
+# database from routing again for inputs that already keep it. Empty:
+# the margin.
+if {[info exists ::env(ECO_PORT_HOLD_TRIGGER_PS)] && $::env(ECO_PORT_HOLD_TRIGGER_PS) ne ""} {
+  set eco_port_hold_trigger_ps $::env(ECO_PORT_HOLD_TRIGGER_PS)
+}
+if {$eco_port_hold_trigger_ps eq {}} {
+  set eco_port_hold_trigger_ps $eco_port_hold_margin_ps
 }
 
 # make passes the level's wire length bound for the nets that the stage
@@ -288,8 +303,10 @@ proc eco_swap_pass {} {
 # Register inputs that an input port reaches within the port hold margin
 # at the hold corner: {register input, delay cell}, the cell by the
 # deficit from the list {ps master ...}, where setup at the register
-# input keeps twice the cell's delay and the guard.
+# input keeps twice the cell's delay and the guard. The worst slack among
+# them goes to ::eco_port_worst_ps (INF for none).
 proc eco_port_hold_todo {corner margin_ps cells guard_ps} {
+  set ::eco_port_worst_ps INF
   # Ends and slacks first: a setup query updates the search and frees
   # the paths.
   set ends {}
@@ -305,6 +322,9 @@ proc eco_port_hold_todo {corner margin_ps cells guard_ps} {
     set iterm [sta::sta_to_db_pin $end]
     if {$iterm eq "NULL" || ![clock_is_register [[$iterm getInst] getMaster]]} {
       continue
+    }
+    if {$::eco_port_worst_ps eq "INF" || $slack < $::eco_port_worst_ps} {
+      set ::eco_port_worst_ps $slack
     }
     set need [expr {$margin_ps - $slack}]
     set master {}
@@ -535,6 +555,14 @@ if {$eco_port_hold_margin_ps > 0} {
                    $eco_port_setup_guard_ps]
   flow_report $handle "register inputs from ports within $eco_port_hold_margin_ps ps of hold" \
     [expr {[llength $port_todo] / 2}]
+  set worst_port [expr {$::eco_port_worst_ps eq "INF" ? "none" : [format %.1f $::eco_port_worst_ps]}]
+  flow_report $handle "worst of them (ps)" $worst_port
+  if {$::eco_port_worst_ps eq "INF" || $::eco_port_worst_ps >= $eco_port_hold_trigger_ps} {
+    if {[llength $port_todo]} {
+      flow_report $handle "port delay cells" "none: no input under the trigger of $eco_port_hold_trigger_ps ps"
+    }
+    set port_todo {}
+  }
 }
 
 if {$hold_swapped >= 0 && $slew_misses == 0 && $cap_misses == 0 && ![llength $port_todo]} {
