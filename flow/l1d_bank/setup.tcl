@@ -101,6 +101,12 @@ set grt_setup_margin_ps      5
 set grt_hold_margin_ps       8
 set drt_end_iteration        64
 
+# The timing ECO on the routed bank swaps cells to SLVT until every path
+# keeps 30 ps of setup at SS. The late change routes the closed bank
+# again in full, which moved its setup from +9.0 to -10.8 ps (runs
+# bank-route-6 and release-1), so the frozen bank carries that margin.
+set eco_setup_margin_ps      30
+
 # ---- final ---------------------------------------------------------
 
 # Filler only, after routing: it has nothing but the M1 rails. The
