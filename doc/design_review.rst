@@ -14,7 +14,7 @@ requirements and the plan, and a second time later from the same material
 (rows S1 to S3). Rows after R11 were found during the design. Rows E1 to E6
 are from the review of the late change (the specification, section 11)
 against the specification, made before its RTL was written, and row E7 from
-its sign-off run. Rows C1 to C13 are faults of the flow found in the routed
+its sign-off run. Rows C1 to C15 are faults of the flow found in the routed
 and signed-off layouts.
 Each finding is
 a failing case worked through the plan, with its fix and the test or run that
@@ -208,10 +208,20 @@ records in ``runs/``. The findings are listed in the following table.
    * - C12
      - The top's ECO stage repaired slew to 10% inside the limit before its route, and the full route then left outputs up to 2% over the limit (run eco-top-60). With 20% and a driver swap after the route, top-61 still left 17 pins over it, on two nets that the stage's own repair created: the timer sees no wire on a net until it is routed (a BUFx6f on 15 loads read 0.435 ns).
      - medium
-     - The top's stage repairs 20% inside the limits with a 10 ps hold margin, and after its route swaps the LVT driver of each net over the slew limit to SLVT where its output keeps the hold guard. A wire length bound on the repair (90 um) cleared the 17 pins on top-61's database but added 2,384 buffers, and the late change's route with it failed (run eco-top-61); make sets none. Open.
-     - Runs top-61 and eco-top-61, ``runs/closure.rst``, sections 7.2 and 7.5; ``signoff/pending``
+     - The top's stage repairs 20% inside the limits with a 10 ps hold margin, and after its route swaps the LVT driver of each net over the slew limit to SLVT where its output keeps the hold guard. A wire length bound on every net (90 um) cleared the 17 pins on top-61's database but added 2,384 buffers, and the late change's route with it failed (run eco-top-61). The bound now applies only to the nets that the stage creates or changes, every other net being do-not-touch for that repair: at 90 um (run top-62) 4 pins stayed over, on a changed net of 82 um and a new one whose longest path is about 64 um, so make sets 60 um for the top (commit 7e3d4c0). Not yet routed with 60 um. Open.
+     - Runs top-61, eco-top-61 and top-62, ``runs/closure.rst``, sections 7.2, 7.5 and 8.2
    * - C13
      - The SDC's port reference, the register nearest the mean clock arrival, is picked when the SDC is read. The ECO stage read it before the extraction, so its pick was made on wires of no length: on top-61 its port hold repair saw 20 inputs within 20 ps of hold, where sign-off found 192 endpoints up to 18.5 ps short at FF.
      - high
-     - In the modes with buffers the stage reads the SDC after the extraction (427 inputs within 20 ps on the same database, hold -18.2 ps at FF, as sign-off reads it). No layout has yet been routed clean with it.
-     - Run eco-top-61's plan step, ``runs/closure.rst``, sections 7.3 and 7.5; open in ``signoff/pending``
+     - In the modes with buffers the stage reads the SDC after the extraction (427 inputs within 20 ps on the same database, hold -18.2 ps at FF, as sign-off reads it).
+     - Run top-62: sign-off's slack check passes at the top (hold +2.1 ps at FF), and flat timing misses on 2 endpoints only (-10.4 ps at FF), ``runs/closure.rst``, section 8.2
+   * - C14
+     - The frozen bank missed slew at FF on 22 loads of one BUFx10 net of 59 loads (0.333 ns against 0.32): 6.2 kOhm of extracted wire on a net that global route passed. Fourteen of the bank's 96 nets of more than 33 loads read 250 to 333 ps once routed.
+     - high
+     - Repair bounds the bank's fanout at 32 (``repair_max_fanout``), which acts from the timing-driven global placement on (211 cells).
+     - Run bank-route-6: no slew miss after the route, setup +9.0 ps and hold +5.8 ps, and the bank's sign-off run reads SIGNOFF PASS (``runs/closure.rst``, section 8.1)
+   * - C15
+     - The top's full ECO route moves every port net's wire: ``fill_data[73]``'s drive and wire went from 32.6 to 19.5 ps of delay, so an input that stood at +20.8 ps, outside the 20 ps port hold margin, ended at +2.1 ps at the top and -10.4 ps in the flat netlist (run top-62).
+     - high
+     - The top's port hold margin is 35 ps (504 delay cells on top-61's route), with a trigger of 20 ps under which an input must stand before any cell is added, so that the late change's pass over the closed top need not route again (commit 7e3d4c0). Not yet routed.
+     - Open: run top-62, ``runs/closure.rst``, section 8.2

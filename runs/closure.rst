@@ -638,3 +638,136 @@ nets' wires, are the next steps; neither was built.
 The late change's sign-off figures in ``runs/signoff.csv`` are still
 those of run eco-top-60 (section 6.6), whose database this run replaced
 in the build folder.
+
+8. Bank fanout bound, the stage's own nets and port margins (runs bank-route-6, top-62)
+=======================================================================================
+
+8.1 Bank: fanout bound for repair (run bank-route-6)
+----------------------------------------------------
+
+The frozen bank's one open item was slew at FF on 22 pins (bank-route-5).
+They are loads of one net, ``net2114``: a BUFx10 (``place2115``) on 59
+AOI21 inputs of the fill way's select, spread over 12 x 14 um. Its driver
+output reads 14.5 ps of slew and its far loads 332.9 ps, after 110.8 ps of
+wire delay on 13.5 fF of wire: the extracted net has 185 resistors that
+sum to 6.2 kOhm. Swapping the driver to SLVT or a BUFx12f left 21 and 19
+pins over the limit, so the wire, not the driver, makes the slew. Of the
+bank's 96 nets with more than 33 loads, 14 read 250 to 333 ps of sink slew
+at FF on the routed database, the class that the correlation of
+``correlation.rst``, section 3, found slowest once extracted. The 20%
+repair margin did not cover them.
+
+The bank's repair now bounds fanout at 32 (``repair_max_fanout`` in its
+setup, applied as ``set_max_fanout`` by the flow's timing set-up at every
+stage; the SDC sets none). The bound already acts in the timing-driven
+global placement, which adds 211 cells. Run bank-route-6 is the bank of
+run release-1 (section 8.3), built from an empty build folder at commit
+792dbe0; a copy to global route in a scratch folder gave the same
+figures.
+
+=============================== ============== ==============
+Figure                          bank-route-5   bank-route-6
+=============================== ============== ==============
+Setup at placement, SS (ps)     +97.9          +66.2
+Setup at the tree, SS (ps)      +10.1          +11.6
+Setup at global route, SS (ps)  +12.3          +5.5
+Hold at global route, FF (ps)   +6.9           +7.6
+Cells at global route           17,301         17,545
+Detailed route (min)            73             77.3, beside other runs
+Setup after the route, SS (ps)  -2.6           +9.0
+Hold after the route, FF (ps)   +3.3           +5.8
+Slew misses after the route     22             0
+ECO stage                       39 swaps       nothing to mend
+Sign-off verdict                OPEN           PASS
+Worst slew at sign-off, SS (ns) 0.333 (FF)     0.230
+=============================== ============== ==============
+
+Setup after the route now reads 3.5 ps better than global route
+predicted, and hold 1.8 ps worse. ``signoff run signoff/l1d_bank.toml
+--record`` in that run reads SIGNOFF PASS: 27 checks pass; setup +9.0 ps
+at SS, hold +5.8 ps at FF, 0 slew or capacitance misses, clock slew
+36.4 ps at TT and IR drop 0.20%. The lock check read N/A there,
+because the clone did not sit beside the locked limits; in the project's
+own folder it passes.
+
+8.2 Top: the stage's own nets and the port reference (run top-62)
+-----------------------------------------------------------------
+
+Run top-62 is the ECO stage of commit 792dbe0 on top-61's route
+(``make final-l1d views-l1d`` in the build folder, 8 threads): the SDC
+read after the extraction (section 7.3), and a wire length bound of
+90 um on the nets that the stage creates or changes only, with every
+other signal net marked do-not-touch for that repair.
+
+The stage read setup -50.2 ps, hold -23.9 ps at FF and 17 slew misses.
+Two swap passes took 537 cells to SLVT (setup +8.8 ps). It found 428
+register inputs within 20 ps of hold at the input ports and added 569
+cells: 428 port delay cells, 45 slew buffers (52 cells resized), 76 hold
+buffers and 20 buffers under the bound on 1,084 new or changed nets. The
+full route took 59.5 minutes to 0 violations (63.4 minutes for the plan
+step, 23.8 GB). After it, setup read -72.7 ps and hold +2.2 ps; 60 more
+swaps (3 for slew) gave setup +8.5 ps and hold +2.1 ps, with 4 pins over
+the slew limit by the flow's count.
+
+``signoff run signoff/l1d.toml`` (not recorded; the bank's views and
+sign-off run are still bank-route-5's) reads SIGNOFF FAIL with 28 checks
+passing. The slack check passes: setup +8.55 ps at SS, hold +2.1 ps at
+FF and +8.9 ps at TT, so the port hold misses of top-61 (-18.5 ps at FF
+on 192 endpoints) are gone. Electrical fails on 4 pins at SS and 1 at TT
+and FF (``porthold_110/A`` 0.398 ns at SS, ``_40691_/A`` 0.325 ns); it
+failed rather than stood open because the pending rows had been taken
+out for the run. Levels is open on bank-route-5's verdict.
+``make flat-timing`` on the same outputs:
+
+====== ====== ====== ========= ========= =======
+Mode   Corner Check  WNS (ps)  Failing   Status
+====== ====== ====== ========= ========= =======
+func   ss     setup  +8.3      0         pass
+func   tt     setup  +194.5    0         pass
+func   tt     hold   -10.2     2         FAIL
+func   ff     hold   -10.4     2         FAIL
+shift  ss     setup  +495.2    0         pass
+shift  tt     setup  +697.9    0         pass
+shift  tt     hold   +21.9     0         pass
+shift  ff     hold   +13.3     0         pass
+====== ====== ====== ========= ========= =======
+
+Top-61 had read -38.3 ps at TT and -31.5 ps at FF on 375 and 378
+endpoints, and -2.6 ps in shift.
+
+The two flat misses end at ``u_bank_req.pending_data[73]`` from
+``fill_data[73]`` and at ``u_agu0.i_base[9]`` (-0.4 ps). The first stood at
++20.8 ps on the route's extraction, just outside the 20 ps margin, so it
+got no delay cell. The full route then moved its port net: the input's
+drive and wire read 32.6 ps before and 19.5 ps after, so it ended at
++2.1 ps at the top and 12.5 ps lower in the flat netlist. The two slew
+nets are a changed net and a new one: ``place9264`` (BUFx3) drives the
+delay cell ``porthold_110`` 82 um away, under the 90 um bound, and
+``load_slew11888`` (BUFx6f) drives 15 loads on 60.3 fF of wire whose
+longest path is about 64 um.
+
+Commit 7e3d4c0 sets the top's port hold margin to 35 ps, which covers
+that move, with a trigger of 20 ps: the delay cells are added only when
+an input stands under the trigger, so a second pass over a closed top
+(the late change) does not route again for inputs that kept their
+margin. It also sets the bound on the stage's own nets to 60 um. The
+stage's plan on top-61's route, stopped before its route, found 504
+inputs within 35 ps. The bound at 75 and then 60 um added 8 and 32
+buffers to the 20 at 90 um, and split ``load_slew11888``'s net. No top
+has yet been routed with these settings.
+
+A post-route round was also tried on top-62's routed database: repair on
+the extracted wires (8 buffers, 40 nets changed) and a route of the
+changed nets only. Its router pass went over the whole die and had
+reached 20 GB when the kernel's out-of-memory killer stopped it, beside
+run release-1; it was not repeated.
+
+8.3 Run release-1: ``make signoff`` from a clean clone of 792dbe0
+-----------------------------------------------------------------
+
+``make signoff`` now runs steps on different databases side by side
+(``scripts/signoff_all.sh``): the bank's sign-off and the late change on
+the bank beside the top's flow, the top's own checks beside its
+sign-off, and every sign-off run with ``--record``. Run release-1 started
+it in a clean clone of commit 792dbe0 with an empty build folder at
+09:56 UTC.

@@ -56,6 +56,10 @@ top-61       b0c3a69    ``l1d``      grt      +31.6   0        +7.1     0       
 top-61       b0c3a69    ``l1d``      drt      -50.2   -1,590.9 +5.9     n/a      0     5,413.9
 top-61       b0c3a69    ``l1d``      eco      +11.8   0        +9.0     n/a      0     5,422.7
 eco-top-61   b029113    ``l1d``      eco      -23.2   -23.2    -27.0    n/a      0     5,664.2
+bank-route-6 792dbe0    ``l1d_bank`` grt      +5.5    0        +7.6     0        n/a   2,410.0
+bank-route-6 792dbe0    ``l1d_bank`` drt      +9.0    0        +5.8     n/a      0     2,410.0
+bank-route-6 792dbe0    ``l1d_bank`` eco      +9.0    0        +5.8     n/a      0     2,410.0
+top-62       792dbe0    ``l1d``      eco      +8.5    0        +2.1     n/a      0     5,463.8
 ============ ========== ============ ======== ======= ======== ======== ======== ===== ==========
 
 Run ``place-1`` is recorded in ``first_placement.rst``. Run ``place-2`` is the
@@ -97,3 +101,8 @@ section 5: top-57 stopped with 50 router violations on the clock feed nets
 after ten passes. Runs ``bank-corr-1``, ``bank-route-5`` and ``top-56`` were built from an
 empty build folder and are recorded in ``correlation.rst`` and
 ``closure.rst``.
+
+Run bank-route-6 is the bank of run release-1, a ``make signoff`` from a
+clean clone of commit 792dbe0, with repair's fanout bound of 32; run
+top-62 is the ECO stage of that commit on top-61's route, in the build
+folder. Both are recorded in ``closure.rst``, section 8.
