@@ -771,3 +771,33 @@ the bank beside the top's flow, the top's own checks beside its
 sign-off, and every sign-off run with ``--record``. Run release-1 started
 it in a clean clone of commit 792dbe0 with an empty build folder at
 09:56 UTC.
+
+The bank's steps ran to the end:
+
+================= ======= ========== =========================================
+Step              Result  Wall time  Verdict
+================= ======= ========== =========================================
+bank-flow         pass    89.3 min   (stages as in section 8.1)
+bank-signoff      pass    15.2 min   SIGNOFF PASS, 27 checks
+eco-bank-flow     pass    107.0 min  (its route 103.9 min, beside the top's)
+eco-bank-signoff  FAIL    16.1 min   SIGNOFF FAIL: slack
+================= ======= ========== =========================================
+
+The late change on bank-route-6 added its 34 cells and routed the bank
+again in full with 0 violations, but setup then read -10.8 ps at SS on
+15 endpoints (``b1_fill`` through the fill way's select to a line's
+clock gate), against +9.0 ps on the closed bank; hold stayed at +6.1 ps.
+Bank-route-5 had closed at +34.7 ps after 39 swaps and kept +32.7 ps
+through the same change (eco-bank-6). The closed bank therefore has to
+carry the margin that the late change's full route takes: commit e730780
+makes the bank's ECO stage swap to SLVT until every path keeps 30 ps of
+setup. On release-1's routed bank that takes 101 cells to SLVT and gives
++53.6 ps at SS, with hold unchanged at +5.8 ps (the stage's plan, run
+on a copy).
+
+The top was built on bank-route-6's views. It read setup +23.2 ps and
+hold +9.7 ps at the tree stage, +41.8 ps and +8.7 ps at global route
+(22.7 minutes, beside the bank's runs), and after the detailed route
+(76.1 minutes, 0 violations) setup -91.8 ps and hold -9.8 ps on the
+extraction. Its ECO stage took 740 cells to SLVT (setup +17.6 ps), found
+hold -7.6 ps at FF and added 275 buffers before its full route.

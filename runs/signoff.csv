@@ -16,32 +16,32 @@ l1d,timed_endpoints,22728
 l1d,wire_length_um,616410
 l1d_bank,bench_load_to_use_cycles,6
 l1d_bank,bench_loads_per_cycle,3.264
-l1d_bank,cell_area_um2,2369.95
+l1d_bank,cell_area_um2,2378.99
 l1d_bank,core_area_um2,6205.25
 l1d_bank,die_area_um2,6281.76
 l1d_bank,excepted_endpoints,0
 l1d_bank,exceptions,2
-l1d_bank,hold_slack_ns,0.003311
+l1d_bank,hold_slack_ns,0.00575
 l1d_bank,period_ns,1.25
-l1d_bank,power_mw,10.5228
-l1d_bank,setup_slack_ns,0.033581
+l1d_bank,power_mw,10.5021
+l1d_bank,setup_slack_ns,0.009019
 l1d_bank,synth_cells,12284
 l1d_bank,timed_endpoints,11660
-l1d_bank,wire_length_um,112377
+l1d_bank,wire_length_um,113531
 l1d_bank_eco,bench_load_to_use_cycles,6
 l1d_bank_eco,bench_loads_per_cycle,3.264
-l1d_bank_eco,cell_area_um2,2375.99
+l1d_bank_eco,cell_area_um2,2383.86
 l1d_bank_eco,core_area_um2,6205.25
 l1d_bank_eco,die_area_um2,6281.76
 l1d_bank_eco,excepted_endpoints,0
 l1d_bank_eco,exceptions,2
-l1d_bank_eco,hold_slack_ns,0.00451
+l1d_bank_eco,hold_slack_ns,0.006055
 l1d_bank_eco,period_ns,1.25
-l1d_bank_eco,power_mw,10.5215
-l1d_bank_eco,setup_slack_ns,0.032661
+l1d_bank_eco,power_mw,10.5032
+l1d_bank_eco,setup_slack_ns,-0.010772
 l1d_bank_eco,synth_cells,12165
 l1d_bank_eco,timed_endpoints,11676
-l1d_bank_eco,wire_length_um,112819
+l1d_bank_eco,wire_length_um,113983
 l1d_eco,bench_load_to_use_cycles,6
 l1d_eco,bench_loads_per_cycle,3.264
 l1d_eco,cell_area_um2,5448.39
