@@ -801,3 +801,58 @@ hold +9.7 ps at the tree stage, +41.8 ps and +8.7 ps at global route
 (76.1 minutes, 0 violations) setup -91.8 ps and hold -9.8 ps on the
 extraction. Its ECO stage took 740 cells to SLVT (setup +17.6 ps), found
 hold -7.6 ps at FF and added 275 buffers before its full route.
+
+The top's ECO stage (commit 792dbe0's: 20 ps port margin, 90 um bound)
+found 35 slew misses and 175 port inputs within 20 ps on the extracted
+route, took 740 cells to SLVT, added 275 cells (175 port delay cells)
+and routed in full in 54.7 minutes to 0 violations. After the route and
+244 more swaps it read setup +7.8 ps, hold -3.6 ps at FF and 66 slew
+misses by the flow's count, up to 0.565 ns. The worst sit on nets that
+the stage's own repair made: ``load_slew13007`` (a BUFx6f on 12 loads),
+``max_length13083`` (a BUFx2 that the wire bound put before three scan
+enable buffers, 0.448 ns at ``sebuf_1_3/A``) and ``wire13010``. The
+repair builds those nets on the placement's estimate, which on this top
+reads M3, M4 and M6 18 to 25% lighter than the extraction
+(``correlation.rst``, section 5). The 60 um bound of commit 7e3d4c0 is
+not enough on its own; the top's estimate needs the fitted capacitance.
+
+The top's steps: top-flow passed in 175.3 minutes (the ECO stage's plan
+included); ``make scan-sim``, ``make reset-sim`` and ``make idle-power``
+passed on its final netlists; ``signoff run signoff/l1d.toml --record``
+read SIGNOFF FAIL with 26 checks passing (50.4 minutes at ``-j 4``):
+
+* ``slack``: hold -3.6 ps at FF on one scan path inside the DTLB
+  (``u_dtlb.slot[7].page[5]`` to ``u_dtlb.slot[2].page[7]``'s SI), after
+  the full route. Setup +7.8 ps at SS; no input port misses hold.
+* ``electrical``: slew at 66 pins at SS (38 at TT, 30 at FF), the nets of
+  the stage's own repair named above.
+* ``levels`` passes, on bank-route-6's SIGNOFF PASS.
+
+The late change at the top (eco-top-flow) started its own full route of
+30 buffers on the ECO bank's views and was still running when the session
+ended, so the run has no ECO top, no late-change sign-off at the top and
+no flat timing: ``scripts/signoff_all.sh`` had flat timing wait for the
+late-change top, which it no longer does.
+
+8.4 The top's estimate: fitted capacitance (not yet routed)
+-----------------------------------------------------------
+
+From the comparison of ``correlation.rst``, section 5, the top's flow now
+raises the estimate's capacitance on M3, M4 and M6 to the fitted values
+(0.190, 0.223 and 0.220 fF/um) and the signal wire's to 0.191 fF/um
+(``layer_capacitance_fit`` and ``signal_wire_rc_fit`` in the top's
+setup, applied by the flow's timing set-up). A copy of top-61's
+floorplan taken through the stages with it (bank-route-5's views) read:
+
+=============================== ========== ==========
+Figure                          top-61     fitted
+=============================== ========== ==========
+Cells after placement           38,776     39,223
+Setup at placement, SS (ps)     +54.2      +47.9
+Setup at the tree, SS (ps)      +11.6      +14.9
+Hold at the tree, FF (ps)       +9.5       +10.0
+Setup at grt before repair (ps) -60.9      -74.1
+=============================== ========== ==========
+
+Global route's repair had not ended when the session ended; no top has
+been routed with the fitted values.

@@ -80,3 +80,47 @@ Setup and hold margins at global route stay as the setup files give them,
 and the ECO stage mends what extraction still finds. The top has no such
 comparison yet: its long nets use M6 and M7, which the bank lacks, and
 ``make rc-correlation LEVEL=l1d`` is to be run on its routed database.
+
+5. The top
+==========
+
+The same comparison on the top of run release-1 (commit 792dbe0, built
+on bank-route-6's views), between its global route and its detailed
+route with the kit's extraction, on all 44,006 nets (the tool's tables,
+run on the clean run's databases from a separate folder):
+
+===== ======== ======== ====== ======== ======== ======== ======== ========
+Layer Guide um Routed   Ratio  C est    C fit    C kit    R fit    R kit
+                 um            fF/um    fF/um    fF/um    kOhm/um  kOhm/um
+===== ======== ======== ====== ======== ======== ======== ======== ========
+M2    79,429   68,405   0.86   0.212    0.186    0.185    0.030    0.046
+M3    112,435  116,174  1.03   0.169    0.190    0.154    0.031    0.036
+M4    120,033  132,651  1.11   0.191    0.223    0.189    0.018    0.020
+M5    89,775   94,162   1.05   0.171    0.172    0.172    0.019    0.019
+M6    90,410   93,350   1.03   0.177    0.220    0.176    0.012    0.012
+M7    96,181   96,789   1.01   0.148    0.143    0.147    0.013    0.013
+===== ======== ======== ====== ======== ======== ======== ======== ========
+
+Unlike the bank's, the top's extracted capacitance per um lies well
+above the kit's values on M3 (+24%), M4 (+18%) and M6 (+25%), the layers
+that carry its long nets, and the fit explains the extracted wire
+capacitance better than the kit's values do (RMS residual 38.3% against
+49.9% of the mean). Resistance is linear in length, within 0.2%.
+
+============== ========== ========== ========== =========== ===========
+Nets           Quantity   Ratio      Ratio      Delta       Delta
+                          median     90%        median      90%
+============== ========== ========== ========== =========== ===========
+setup paths    wire delay 0.95       1.47       -0.01 ps    +1.82 ps
+setup paths    sink slew  1.00       1.16       +0.01 ps    +13.82 ps
+slowest sinks  wire delay 1.15       1.52       +7.58 ps    +28.18 ps
+slowest sinks  sink slew  1.10       1.32       +32.42 ps   +80.40 ps
+============== ========== ========== ========== =========== ===========
+
+(1,561 nets on the worst setup paths and 349 with the slowest sinks.)
+Setup fell from +41.8 ps at global route to -91.8 ps on the extraction,
+and hold from +8.7 to -9.8 ps; the ECO stage then took 740 cells to SLVT.
+The slowest sinks' slew grows by up to 80 ps at the 90th percentile,
+over the 64 ps that the 20% repair margin keeps. The top's estimate
+therefore needs the fitted capacitance on M3, M4 and M6, which the flow
+does not yet set.

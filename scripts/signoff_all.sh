@@ -7,10 +7,9 @@
 #
 #   bank-flow -> bank-signoff -> eco-bank-flow -> eco-bank-signoff
 #             -> top-flow -> top-signoff, pictures, scan-sim, reset-sim,
-#                            idle-power
-#                         -> eco-top-flow (after eco-bank-flow) -> eco-top-signoff
-#   flat-timing and targets after both levels' sign-off; eco-flat-timing
-#   after both ECO sign-offs.
+#                            idle-power -> flat-timing, targets
+#                         -> eco-top-flow (after eco-bank-flow)
+#                            -> eco-top-signoff -> eco-flat-timing
 #
 # Each sign-off run is recorded (--record), which renews runs/signoff.csv.
 # Every step's verdict and wall time go to build/signoff_all/summary.txt.
@@ -99,17 +98,20 @@ else
     done
 fi
 
-# The late change at the top needs the ECO bank's views
+# The late change at the top needs the ECO bank's views. It runs beside
+# flat timing and the targets, which need only the frozen levels.
 wait "$bank_branch"
 eco_top_ok=0
 if [ "$top_ok" -eq 1 ] && [ -f build/eco/l1d_bank/views.sha256 ]; then
-    if step eco-top-flow make eco-final-l1d eco-views-l1d; then
-        eco_top_ok=1
-        step eco-top-signoff run_signoff signoff/l1d_eco.toml &
-        eco_top_signoff=$!
-    else
-        skipped eco-top-signoff eco-top-flow
-    fi
+    eco_top_ok=1
+    (
+        if step eco-top-flow make eco-final-l1d eco-views-l1d; then
+            step eco-top-signoff run_signoff signoff/l1d_eco.toml
+        else
+            skipped eco-top-signoff eco-top-flow
+        fi
+    ) &
+    eco_top_branch=$!
 else
     skipped eco-top-flow "top-flow or eco-bank-flow"
     skipped eco-top-signoff "top-flow or eco-bank-flow"
@@ -125,8 +127,12 @@ else
     skipped targets top-flow
 fi
 if [ "$eco_top_ok" -eq 1 ]; then
-    wait "$eco_top_signoff"
-    step eco-flat-timing make flat-timing-eco
+    wait "$eco_top_branch"
+    if grep -qE '^eco-top-signoff +(pass|FAIL) ' "$summary"; then
+        step eco-flat-timing make flat-timing-eco
+    else
+        skipped eco-flat-timing eco-top-signoff
+    fi
 else
     skipped eco-flat-timing eco-top-flow
 fi

@@ -117,6 +117,20 @@ proc flow_timing_setup {{lift_cases 1}} {
     }
   }
   source $kit_rc_tcl
+  # A level may raise a layer's capacitance per um to what its own
+  # extraction reads (layer_capacitance_fit, fF/um by layer), and the
+  # signal wire's resistance and capacitance too (signal_wire_rc_fit,
+  # kOhm/um and fF/um).
+  global layer_capacitance_fit signal_wire_rc_fit
+  if {[info exists layer_capacitance_fit]} {
+    foreach {layer cap} $layer_capacitance_fit {
+      set_layer_rc -layer $layer -capacitance $cap
+    }
+  }
+  if {[info exists signal_wire_rc_fit]} {
+    lassign $signal_wire_rc_fit res cap
+    set_wire_rc -signal -resistance $res -capacitance $cap
+  }
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
   set_dont_use [flow_dont_use]
 }

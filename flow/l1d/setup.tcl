@@ -212,3 +212,13 @@ set clock_leaf_sizes {
 # because global route passed nets that missed them once extracted.
 set repair_slew_margin_pct 20
 set repair_cap_margin_pct  20
+
+# The top's extraction reads M3, M4 and M6 18 to 25% heavier per um than
+# the kit's estimate (a least-squares fit over 43,070 routed nets of run
+# release-1's top, runs/correlation.rst, section 5), where setup fell
+# from +41.8 ps at global route to -91.8 ps once extracted. The estimate
+# takes the fitted capacitance there, and the signal wire the mean over
+# the routed length of M2 to M7 (0.191 fF/um against 0.173). Resistance
+# stays at the kit's values, which are at or above the fit.
+set layer_capacitance_fit {M3 0.190 M4 0.223 M6 0.220}
+set signal_wire_rc_fit    {0.0323151 0.191}
