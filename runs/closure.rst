@@ -852,7 +852,14 @@ Setup at placement, SS (ps)     +54.2      +47.9
 Setup at the tree, SS (ps)      +11.6      +14.9
 Hold at the tree, FF (ps)       +9.5       +10.0
 Setup at grt before repair (ps) -60.9      -74.1
+Setup at global route, SS (ps)  +31.6      +28.3
+Hold at global route, FF (ps)   +7.1       +12.2
+Overflow at global route        0          0
+Cells at global route           43,624     44,915
+Cell area at global route (um2) 5,413.9    5,525.2
 =============================== ========== ==========
 
-Global route's repair had not ended when the session ended; no top has
-been routed with the fitted values.
+Global route's repair now works on the heavier wires and still ends
+with +28.3 ps of setup, for 1,291 more cells (2.1% more area). No top has
+been routed with the fitted values, so the step from global route to the
+extraction is not yet measured on them.
