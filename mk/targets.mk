@@ -122,6 +122,9 @@ flat-timing-cases: flat-dev-netlists flat-case-spef
 	$(call flat_expect,negative_slack,tests/cases/flat_negative_slack,func:ss:setup func:ff:hold,hold WNS -)
 	$(call flat_expect,cut_short,tests/cases/flat_cut_short,func:ss:setup,cut short)
 	$(call flat_expect,missing_result,tests/cases/flat_negative_slack,shift:ss:setup,no result or report)
+	$(call flat_expect,bank_offset_late,tests/cases/flat_bank_offset,func:ss:setup func:ff:hold,bank clock offset of u_bank1 +31.6)
+	$(call flat_expect,bank_offset_early,tests/cases/flat_bank_offset,func:ss:setup func:ff:hold,bank clock offset of u_bank0 -36.2)
+	$(call flat_expect,bank_offset_missing,tests/cases/flat_bank_offset,func:ss:setup func:ff:hold,bank clock offset for 1 of 2 banks)
 	@echo "[flat case] every case caught"
 
 # ---- targets outside the sign-off run ------------------------------

@@ -196,6 +196,53 @@ proc boundary_skew {side handle} {
     return $lines
 }
 
+# Each bank's registers against the top registers: the mean clock arrival
+# of a bank's register clock pins minus the mean at the top's own
+# registers. The specification clocks top and bank registers within 30 ps
+# of each other, judged on the sign-off parasitics at SS and FF.
+proc bank_offsets {handle} {
+    set top_times {}
+    set bank_times [dict create]
+    set missing 0
+    dict for {register pin} $::clock_pin_of {
+        set time [latency $pin]
+        if {$time eq {}} {
+            incr missing
+            continue
+        }
+        set bank [in_bank $register]
+        if {$bank eq {}} {
+            lappend top_times $time
+        } else {
+            dict lappend bank_times $bank $time
+        }
+    }
+    set lines {}
+    if {[llength $top_times] == 0} {
+        puts $handle "Bank clock offset: no top register has a clock arrival"
+        return [list "offset none top"]
+    }
+    set top_mean [expr {[tcl::mathop::+ {*}$top_times] / double([llength $top_times])}]
+    puts $handle [format "Bank clock offset, mean register clock arrival minus the top registers' mean %.1f ps (%d registers, %d without an arrival)" \
+        $top_mean [llength $top_times] $missing]
+    puts $handle [format "  %-9s %8s %8s %8s %6s" bank offset earliest latest pins]
+    foreach bank $::banks {
+        if {![dict exists $bank_times $bank]} {
+            puts $handle "  $bank: no register has a clock arrival"
+            lappend lines "offset none $bank"
+            continue
+        }
+        set times [dict get $bank_times $bank]
+        set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+        set offset [expr {$mean - $top_mean}]
+        set early [expr {[tcl::mathfunc::min {*}$times] - $top_mean}]
+        set late [expr {[tcl::mathfunc::max {*}$times] - $top_mean}]
+        puts $handle [format "  %-9s %8.1f %8.1f %8.1f %6d" $bank $offset $early $late [llength $times]]
+        lappend lines [format "offset %s %.1f %.1f %.1f %d" $bank $offset $early $late [llength $times]]
+    }
+    return $lines
+}
+
 proc time_corner {} {
     global corner_tags top banks spef_files
     global top_registers bank_registers clock_pin_of
@@ -325,7 +372,7 @@ proc time_corner {} {
     puts $report ""
 
     # Annotation
-    set results [list "flat_timing $mode $corner" "cells [sta::network_leaf_instance_count]"]
+    set results [list "flat_timing $mode $corner" "cells [sta::network_leaf_instance_count]" "banks [llength $banks]"]
     if {$parasitics eq "none"} {
         puts $report "Parasitics: no parasitics were read; wires count as zero"
         lappend results "parasitics none"
@@ -375,6 +422,12 @@ proc time_corner {} {
         }
         puts $report ""
     }
+    # Arrivals are read once the slack above has timed the design
+    foreach line [bank_offsets $report] {
+        lappend results $line
+    }
+    puts $report ""
+    progress "bank clock offset"
     close $report
 
     foreach check $checks {
@@ -394,7 +447,13 @@ proc time_corner {} {
 # ------------------------------------------------------------------------------
 # Summary and verdict
 # ------------------------------------------------------------------------------
+# The specification's bound on a bank's clock offset (ps), judged in the
+# functional mode at SS and FF
+set offset_limit 30.0
+set offset_corners {ss ff}
+
 proc verdict {} {
+    global offset_limit offset_corners
     set out      [need FLAT_OUT]
     set sessions [need FLAT_SESSIONS]
     set dev      [expr {[info exists ::env(FLAT_DEV)] && $::env(FLAT_DEV) eq "1"}]
@@ -402,6 +461,7 @@ proc verdict {} {
     set problems {}
     set rows {}
     set skews {}
+    set offsets {}
     set bare 0
     foreach session $sessions {
         lassign [split $session :] mode corner checks
@@ -422,6 +482,8 @@ proc verdict {} {
             lappend problems "$name: the result is cut short or not this session's"
         }
         set found [dict create]
+        set bank_count {}
+        set offset_rows 0
         foreach line $lines {
             set words [split [regsub -all {\s+} [string trim $line] " "]]
             switch -- [lindex $words 0] {
@@ -446,6 +508,30 @@ proc verdict {} {
                 check {
                     dict set found [lindex $words 1] [lrange $words 2 end]
                 }
+                banks {
+                    set bank_count [lindex $words 1]
+                }
+                offset {
+                    lassign $words - bank offset early late count
+                    if {$mode ne "func" || [lsearch -exact $offset_corners $corner] < 0} {
+                        continue
+                    }
+                    if {$bank eq "none"} {
+                        lappend problems "$name: no clock arrival at the registers of $offset"
+                        continue
+                    }
+                    if {![string is double -strict $offset] || ![string is double -strict $early] ||
+                        ![string is double -strict $late] || ![string is integer -strict $count]} {
+                        lappend problems "$name: the bank clock offset of $bank was not parsed"
+                        continue
+                    }
+                    incr offset_rows
+                    set status [expr {abs($offset) > $offset_limit ? "FAIL" : "pass"}]
+                    if {$status eq "FAIL"} {
+                        lappend problems [format "%s: bank clock offset of %s %+.1f ps, beyond %.0f ps" $name $bank $offset $offset_limit]
+                    }
+                    lappend offsets [format "%-6s %-3s %-9s %8.1f %8.1f %8.1f %6d  %s" $mode $corner $bank $offset $early $late $count $status]
+                }
                 skew {
                     lassign $words - side direction low high count
                     if {$low ne "none" && [lsearch -exact $checks [dict get {max setup min hold} $side]] >= 0} {
@@ -456,6 +542,13 @@ proc verdict {} {
         }
         if {![dict exists $found parasitics]} {
             lappend problems "$name: no annotation line"
+        }
+        if {$mode eq "func" && [lsearch -exact $offset_corners $corner] >= 0} {
+            if {![string is integer -strict $bank_count] || $bank_count < 1} {
+                lappend problems "$name: no bank count"
+            } elseif {$offset_rows != $bank_count} {
+                lappend problems "$name: bank clock offset for $offset_rows of $bank_count banks"
+            }
         }
         foreach check $checks {
             if {![dict exists $found $check]} {
@@ -492,10 +585,16 @@ proc verdict {} {
         lappend text [format "%-6s %-3s %-5s %-12s %7s %7s %4s" mode cnr side direction least most paths]
         lappend text {*}$skews
     }
+    if {[llength $offsets] > 0} {
+        lappend text ""
+        lappend text [format "Bank clock offset: mean register clock arrival minus the top registers' mean, limit %.0f ps (ps)" $offset_limit]
+        lappend text [format "%-6s %-3s %-9s %8s %8s %8s %6s  %s" mode cnr bank offset earliest latest pins status]
+        lappend text {*}$offsets
+    }
     lappend text ""
     set parasitics [expr {$bare > 0 ? ", no parasitics" : ""}]
     if {[llength $problems] == 0} {
-        lappend text "flat_timing: PASS, [llength $rows] checks$parasitics"
+        lappend text "flat_timing: PASS, [llength $rows] checks, [llength $offsets] bank clock offsets$parasitics"
     } else {
         foreach problem $problems {
             lappend text "  $problem"
