@@ -134,7 +134,7 @@ $$($(1)_DIR)/3_place.png: $$($(1)_DIR)/3_place.odb flow/common/image.tcl scripts
 # clock tree from the level's plan, then setup and hold repair
 $$($(1)_DIR)/4_cts.sha256: $$($(1)_DIR)/3_place.odb $(2) FORCE
 	@scripts/stamp $$@ $$($(1)_DIR)/3_place.odb $(2) $(COMMON) \
-	  flow/common/checks.tcl flow/common/4_cts.tcl flow/$(1)/clock.tcl $$($(1)_SETUP) $$($(1)_SDC)
+	  flow/common/checks.tcl flow/common/4_cts.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/feed.tcl) $$($(1)_SETUP) $$($(1)_SDC)
 
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.sha256
 	$$(call run,$(1),4_cts,$(OPENROAD) flow/common/4_cts.tcl)
@@ -161,7 +161,7 @@ $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sha256
 # timing ECO on extracted wires: repair, legalize, reroute the touched nets
 $$($(1)_DIR)/5_3_eco.sha256: $$($(1)_DIR)/5_route.odb $(2) FORCE
 	@STAMP_TEXT="$$(ECO_ROUTE_MODE_$(1)) $$(ECO_PORT_HOLD_MARGIN_$(1)) $$(ECO_PORT_HOLD_TRIGGER_$(1)) $$(ECO_MAX_WIRE_$(1))" scripts/stamp $$@ $$($(1)_DIR)/5_route.odb $(2) $(COMMON) \
-	  flow/common/checks.tcl flow/common/4_cts.tcl flow/common/5_3_eco.tcl $$($(1)_SETUP) $$($(1)_SDC)
+	  flow/common/checks.tcl flow/common/4_cts.tcl flow/common/5_3_eco.tcl $$(wildcard flow/$(1)/feed.tcl) $$($(1)_SETUP) $$($(1)_SDC)
 
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/5_3_eco.sha256
 	$$(call run,$(1),5_3_eco_plan,env ECO_STEP=plan ECO_ROUTE_MODE=$$(ECO_ROUTE_MODE_$(1)) \

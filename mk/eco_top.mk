@@ -37,7 +37,7 @@ endef
 $(ECO_TOP_DIR)/5_3_eco.sha256: $(BUILD)/$(TOP)/5_3_eco.odb $(ECO_BANK_VIEWS) FORCE
 	@mkdir -p $(ECO_TOP_DIR)
 	@STAMP_TEXT="$(ECO_ROUTE_MODE_$(TOP)) $(ECO_PORT_HOLD_MARGIN_$(TOP)) $(ECO_PORT_HOLD_TRIGGER_$(TOP)) $(ECO_MAX_WIRE_$(TOP))" scripts/stamp $@ $(BUILD)/$(TOP)/5_3_eco.odb $(ECO_BANK_VIEWS) $(COMMON) \
-	  flow/common/checks.tcl flow/common/4_cts.tcl flow/common/5_3_eco.tcl flow/$(TOP)/setup.tcl \
+	  flow/common/checks.tcl flow/common/4_cts.tcl flow/common/5_3_eco.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/feed.tcl \
 	  constraints/$(TOP).func.sdc
 
 $(ECO_TOP_DIR)/5_3_eco.odb: $(ECO_TOP_DIR)/5_3_eco.sha256

@@ -44,6 +44,7 @@ foreach {name value} {
   eco_port_hold_trigger_ps {}
   eco_port_setup_guard_ps 20
   eco_max_wire_um        0
+  eco_feed_balance       0
 } {
   if {![info exists $name]} {
     set $name $value
@@ -126,6 +127,18 @@ proc eco_extract {} {
 proc eco_slacks {} {
   global setup_corner hold_corner
   list [worst_slack -max -corner $setup_corner] [worst_slack -min -corner $hold_corner]
+}
+
+# A level with a bank clock feed (eco_feed_balance) loads the feed's
+# procedures from its own plan, flow/LEVEL/feed.tcl, to measure each
+# bank's clock offset on the extracted route.
+proc eco_feed_setup {} {
+  global block_name block units corners insertion feed_parasitics setup_corner hold_corner
+  source flow/$block_name/feed.tcl
+  set units [$block getDbUnitsPerMicron]
+  set corners [list $setup_corner $hold_corner]
+  set insertion [feed_insertion]
+  set feed_parasitics extracted
 }
 
 proc eco_signal_nets {} {
@@ -472,6 +485,10 @@ if {$step eq "apply"} {
   flow_report $handle "cells"           $cells
   flow_report $handle "cell area (um2)" [format %.1f $area]
   clock_report $handle
+  if {$eco_feed_balance} {
+    eco_feed_setup
+    flow_report $handle "bank clock offsets (ps)" [feed_offset_text [feed_offsets]]
+  }
   flow_timing_summary $handle
   flow_report $handle "slew misses"        [sta::max_slew_violation_count]
   flow_report $handle "capacitance misses" [sta::max_capacitance_violation_count]
@@ -515,6 +532,35 @@ set slew_start [sta::max_slew_violation_count]
 set cap_start  [sta::max_capacitance_violation_count]
 utl::info FLW 531 [format "eco: start, setup %.1f ps, hold %.1f ps" $setup_start $hold_start]
 
+# The bank clock feed was aimed at the tree stage on estimated wires.
+# Routed and extracted, the feed came out 36 ps (SS) and 23 ps (FF)
+# faster than global route had it, while the top registers' mean moved
+# by 1 ps, so the banks' registers stood up to 31 ps before the top's
+# (run top-62, flat timing). Where the banks' offsets, midway between
+# the corners, stand more than bank_trim_ps early on the average, delay
+# cells go in at the feed's root, as many as the mean delay of the
+# existing delay cells gives; they are routed with the stage's buffers.
+# They go in ahead of the feed's root buffer, on the clock port's net,
+# so that no feed net changes its pins: a feed net whose load moved was
+# routed again with its spacing rule dropped (GRT-0273).
+# Late banks are reported only: they would need the register root moved.
+set feed_todo 0
+if {$eco_feed_balance} {
+  eco_feed_setup
+  set feed_before [feed_offsets]
+  set feed_centres [lmap bank [feed_banks] {feed_centre $feed_before $bank}]
+  set feed_mean [expr {[tcl::mathop::+ {*}$feed_centres] / double([llength $feed_centres])}]
+  set feed_step [feed_delay_step]
+  if {$feed_mean < -$bank_trim_ps} {
+    if {$feed_step <= 0} {
+      error "eco: banks are [format %.1f [expr {-$feed_mean}]] ps early, and no delay cell gives the feed's step"
+    }
+    set feed_todo [expr {max(1, round(-$feed_mean / $feed_step))}]
+  }
+  utl::info FLW 542 [format "eco: bank clock offsets %s; mean %+.1f ps, delay cell %.1f ps, %d feed delay cells" \
+    [feed_offset_text $feed_before] $feed_mean $feed_step $feed_todo]
+}
+
 set swapped [dict create]
 for {set pass 1} {$pass <= $eco_swap_passes} {incr pass} {
   set done [eco_swap_pass]
@@ -548,6 +594,11 @@ flow_report $handle "setup after swaps ($setup_corner, ps)" [format %.1f $setup_
 flow_report $handle "hold after swaps ($hold_corner, ps)"   [format %.1f $hold_swapped]
 flow_report $handle "slew misses after swaps"        $slew_misses
 flow_report $handle "capacitance misses after swaps" $cap_misses
+if {$eco_feed_balance} {
+  flow_report $handle "bank clock offsets before (ps)" [feed_offset_text $feed_before]
+  flow_report $handle "feed delay cell step (ps)"       [format %.1f $feed_step]
+  flow_report $handle "feed delay cells"                $feed_todo
+}
 
 set port_todo {}
 if {$eco_port_hold_margin_ps > 0} {
@@ -565,13 +616,13 @@ if {$eco_port_hold_margin_ps > 0} {
   }
 }
 
-if {$hold_swapped >= 0 && $slew_misses == 0 && $cap_misses == 0 && ![llength $port_todo]} {
+if {$hold_swapped >= 0 && $slew_misses == 0 && $cap_misses == 0 && ![llength $port_todo] && $feed_todo == 0} {
   flow_report $handle "route" "none, nothing to mend"
   close $handle
   exit
 }
 if {$eco_route_mode eq "none"} {
-  flow_report $handle "route" "none: eco_route_mode is none, so hold, slew and capacitance misses stay"
+  flow_report $handle "route" "none: eco_route_mode is none, so hold, slew and capacitance misses and the feed's offset stay"
   close $handle
   utl::warn FLW 534 "eco: hold, slew or capacitance misses remain, and eco_route_mode is none"
   exit
@@ -586,6 +637,17 @@ foreach {layer adjustment} $grt_layer_adjustments {
 lassign [eco_snapshot] insts_before nets_before
 
 global_route -start_incremental
+if {$feed_todo > 0} {
+  set feed_net_count 0
+  delay_iterms [list [[$block findInst clkfeed] findITerm A]] $feed_todo clkdelay_feed
+  foreach inst [$block getInsts] {
+    if {[string match clkdelay_feed_* [$inst getName]]} {
+      assign_ndr -ndr clock_feed -net [[[$inst findITerm Y] getNet] getName]
+      incr feed_net_count
+    }
+  }
+  utl::info FLW 543 "eco: $feed_todo feed delay cells at the feed's root, $feed_net_count delay cell nets on the clock_feed rule"
+}
 set port_cells [eco_port_hold_cells $port_todo]
 repair_design -slew_margin $eco_repair_margin_pct -cap_margin $eco_repair_margin_pct
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0 \
@@ -761,6 +823,9 @@ dict for {name fast} $routed_swaps {
 close $handle
 lassign [eco_slacks] setup hold
 set handle [open $out/5_3_eco.rpt a]
+if {$eco_feed_balance} {
+  flow_report $handle "bank clock offsets after the route (ps)" [feed_offset_text [feed_offsets]]
+}
 flow_report $handle "setup after the route ($setup_corner, ps)" [format %.1f $setup_routed]
 flow_report $handle "hold after the route ($hold_corner, ps)"   [format %.1f $hold_routed]
 flow_report $handle "cells to SLVT after the route"            [dict size $routed_swaps]

@@ -167,6 +167,10 @@ set drt_end_iteration   64
 # hold repair (run top-60), so the top's stage aims further inside both.
 set eco_repair_margin_pct 20
 set eco_hold_margin_ps    10
+# The bank clock feed is balanced again on the extracted route
+# (flow/l1d/feed.tcl, 5_3_eco.tcl): routed, the feed read 36 ps (SS) and
+# 23 ps (FF) faster than global route had it (run top-62).
+set eco_feed_balance      1
 
 # ---- filler --------------------------------------------------------
 
