@@ -163,8 +163,8 @@ records in ``runs/``. The findings are listed in the following table.
    * - C3
      - The bank clock feed at the top was within 2 ps at the tree stage, and routing moved banks 1 and 5 up to 36.2 ps after the top registers' mean at FF.
      - high
-     - The feed nets are routed at double width and spacing (``clock_feed`` rule). Balancing the feed on extracted parasitics is not yet built.
-     - The top's flat timing and bank clock offset, ``runs/closure.rst``
+     - The feed nets are routed at double spacing (``clock_feed`` rule), and the top's ECO stage balances the feed on the extracted route (row C16).
+     - The top's flat timing and bank clock offset, ``runs/closure.rst``, section 9
    * - C4
      - A clock leaf at the top's reset synchronizer read 64.5 ps of slew at TT against 60.
      - medium
@@ -225,3 +225,8 @@ records in ``runs/``. The findings are listed in the following table.
      - high
      - The top's port hold margin is 35 ps (504 delay cells on top-61's route), with a trigger of 20 ps under which an input must stand before any cell is added, so that the late change's pass over the closed top need not route again (commit 7e3d4c0). Not yet routed.
      - Open: run top-62, ``runs/closure.rst``, section 8.2
+   * - C16
+     - Flat timing's bank clock offset read -25.3 to -31.4 ps at SS (banks 3 and 7 over the 30 ps of the specification, section 8) and -9.0 to -13.5 ps at FF on top-62. The tree aims the feed on the kit's clock wire RC (51.4 ohm/um), and the routed feed nets extract at about 20 ohm/um: the bank pins arrive 35 to 41 ps earlier at SS after the route than at global route, while the top registers' mean stays within 1 ps.
+     - high
+     - The top's ECO stage measures the eight offsets on its extraction and, when their mean is more than 10 ps early, puts delay cells ahead of the feed's root buffer, as many as the mean over one cell's measured delay, routed with the stage's other changes under the ``clock_feed`` rule (``eco_feed_balance``). Flat timing judges the offset in ``func`` at SS and FF.
+     - Run release-3, ``runs/closure.rst``, sections 9 and 10
