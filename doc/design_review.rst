@@ -208,7 +208,7 @@ records in ``runs/``. The findings are listed in the following table.
    * - C12
      - The top's ECO stage repaired slew to 10% inside the limit before its route, and the full route then left outputs up to 2% over the limit (run eco-top-60). With 20% and a driver swap after the route, top-61 still left 17 pins over it, on two nets that the stage's own repair created: the timer sees no wire on a net until it is routed (a BUFx6f on 15 loads read 0.435 ns).
      - medium
-     - The top's stage repairs 20% inside the limits with a 10 ps hold margin, and after its route swaps the LVT driver of each net over the slew limit to SLVT where its output keeps the hold guard. A wire length bound on every net (90 um) cleared the 17 pins on top-61's database but added 2,384 buffers, and the late change's route with it failed (run eco-top-61). The bound now applies only to the nets that the stage creates or changes, every other net being do-not-touch for that repair: at 90 um (run top-62) 4 pins stayed over, on a changed net of 82 um and a new one whose longest path is about 64 um, so make sets 60 um for the top (commit 7e3d4c0). Not yet routed with 60 um. Open.
+     - The top's stage repairs 20% inside the limits with a 10 ps hold margin, and after its route swaps the LVT driver of each net over the slew limit to SLVT where its output keeps the hold guard. A wire length bound on every net (90 um) cleared the 17 pins on top-61's database but added 2,384 buffers, and the late change's route with it failed (run eco-top-61). The bound now applies only to the nets that the stage creates or changes, every other net being do-not-touch for that repair: at 90 um (run top-62) 4 pins stayed over, on a changed net of 82 um and a new one whose longest path is about 64 um, so make sets 60 um for the top (commit 7e3d4c0). Routed with 60 um in run release-3: 19 pins stay over, on nets of the stage's own (row C17). Open.
      - Runs top-61, eco-top-61 and top-62, ``runs/closure.rst``, sections 7.2, 7.5 and 8.2
    * - C13
      - The SDC's port reference, the register nearest the mean clock arrival, is picked when the SDC is read. The ECO stage read it before the extraction, so its pick was made on wires of no length: on top-61 its port hold repair saw 20 inputs within 20 ps of hold, where sign-off found 192 endpoints up to 18.5 ps short at FF.
@@ -223,10 +223,15 @@ records in ``runs/``. The findings are listed in the following table.
    * - C15
      - The top's full ECO route moves every port net's wire: ``fill_data[73]``'s drive and wire went from 32.6 to 19.5 ps of delay, so an input that stood at +20.8 ps, outside the 20 ps port hold margin, ended at +2.1 ps at the top and -10.4 ps in the flat netlist (run top-62).
      - high
-     - The top's port hold margin is 35 ps (504 delay cells on top-61's route), with a trigger of 20 ps under which an input must stand before any cell is added, so that the late change's pass over the closed top need not route again (commit 7e3d4c0). Not yet routed.
+     - The top's port hold margin is 35 ps (504 delay cells on top-61's route), with a trigger of 20 ps under which an input must stand before any cell is added, so that the late change's pass over the closed top need not route again (commit 7e3d4c0). Run release-3 routed it with 470 delay cells: hold +6.8 ps at FF by the flow.
      - Open: run top-62, ``runs/closure.rst``, section 8.2
    * - C16
      - Flat timing's bank clock offset read -25.3 to -31.4 ps at SS (banks 3 and 7 over the 30 ps of the specification, section 8) and -9.0 to -13.5 ps at FF on top-62. The tree aims the feed on the kit's clock wire RC (51.4 ohm/um), and the routed feed nets extract at about 20 ohm/um: the bank pins arrive 35 to 41 ps earlier at SS after the route than at global route, while the top registers' mean stays within 1 ps.
      - high
      - The top's ECO stage measures the eight offsets on its extraction and, when their mean is more than 10 ps early, puts delay cells ahead of the feed's root buffer, as many as the mean over one cell's measured delay, routed with the stage's other changes under the ``clock_feed`` rule (``eco_feed_balance``). Flat timing judges the offset in ``func`` at SS and FF.
-     - Run release-3, ``runs/closure.rst``, sections 9 and 10
+     - Run release-3: 2 delay cells; the banks read +6.5 to +16.1 ps from the top registers' mean at SS and FF by the flow's measure, against -48.7 to -17.3 ps before (``runs/closure.rst``, sections 9 and 10). Flat timing on it did not finish in that run.
+   * - C17
+     - After the top's ECO stage and its full route (run release-3), setup read -24.6 ps at SS on stage T and 19 pins missed slew. Two BUFx2 that the stage's 60 um wire bound put in series on one net carry 207 ps of the worst path, at 182 and 209 ps of slew: the bound and the repair size the buffers of the nets that the stage builds on the placement's estimate, which has no wire for them.
+     - high
+     - Not yet built: route the stage's nets globally first, and size them on global-route parasitics (setup and electrical repair of those nets only) before the detailed route, with no BUFx2 on the bound's buffers.
+     - Open: run release-3, ``runs/closure.rst``, section 10.2

@@ -195,10 +195,17 @@ each bank column, which drives its north and south bank. Each bank's
 ``clk`` pin is fed early by the bank's own insertion, taken as the midpoint
 of the earliest and latest clock tree paths in the bank's timing view. The
 feed is trimmed in rounds to within 10 ps of the top registers' mean, and
-its nets are routed at double spacing (``clock_feed`` rule).
+its nets are routed at double spacing (``clock_feed`` rule). The tree
+trims it on estimated wires, and the routed feed extracts at less than half
+the estimate's resistance, so the banks come out up to 40 ps early at SS.
+The top's timing ECO stage therefore measures each bank's offset again on
+the extracted route and, when the mean of the eight lies more than 10 ps
+early, puts delay cells ahead of the feed's root buffer ``clkfeed``, routed
+under the same rule. Flat timing judges the offset of each bank's register
+mean at SS and FF against the specification's 30 ps.
 
 The insertion figures in the run records are given in the following table.
-All but the last two rows are from runs before the release.
+All rows are from runs before run release-3.
 
 =============================== =============== =============== =======================
 Figure                          SS              FF              Run
@@ -220,11 +227,11 @@ The figures come from the following run records, in the order of the rows:
 * Run route-1 (top level from placement to GDS), section 2
 * Routed levels and sign-off runs, sections 3 to 5
 
-For the released views, the bank's insertion is
-[figure: from the release run] at SS and [figure: from the release run] at
-FF (bank-route-4), and the mean latency from ``clk`` to the top's registers
-is [figure: from the release run] at SS and [figure: from the release run]
-at FF (top-55).
+For the views of run release-3 (commit eb67175), the bank's insertion is
+298.6 ps at SS and 179.5 ps at FF (the midpoint that the top's tree read
+from the bank's views), and the mean latency from ``clk`` to the top's
+registers is 551.8 ps at SS and 328.3 ps at FF after the top's ECO stage,
+which put two feed delay cells ahead of the bank feed's root.
 
 5. Resets
 =========

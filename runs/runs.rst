@@ -60,6 +60,14 @@ bank-route-6 792dbe0    ``l1d_bank`` grt      +5.5    0        +7.6     0       
 bank-route-6 792dbe0    ``l1d_bank`` drt      +9.0    0        +5.8     n/a      0     2,410.0
 bank-route-6 792dbe0    ``l1d_bank`` eco      +9.0    0        +5.8     n/a      0     2,410.0
 top-62       792dbe0    ``l1d``      eco      +8.5    0        +2.1     n/a      0     5,463.8
+release-3    eb67175    ``l1d_bank`` cts      +11.6   0        +10.0    n/a      n/a   2,403.7
+release-3    eb67175    ``l1d_bank`` grt      +5.5    0        +7.6     0        n/a   2,410.0
+release-3    eb67175    ``l1d_bank`` drt      +9.0    0        +5.8     n/a      0     2,410.0
+release-3    eb67175    ``l1d_bank`` eco      +49.0   0        +5.8     n/a      0     2,410.0
+release-3    eb67175    bank change  eco      +54.6   0        +6.1     n/a      0     n/a
+release-3    eb67175    ``l1d``      cts      +18.8   0        +10.0    n/a      n/a   5,346.4
+release-3    eb67175    ``l1d``      grt      +41.4   0        +11.9    0        n/a   5,472.0
+release-3    eb67175    ``l1d``      drt      -18.0   -30.9    -11.6    n/a      0     5,472.0
 ============ ========== ============ ======== ======= ======== ======== ======== ===== ==========
 
 Run ``place-1`` is recorded in ``first_placement.rst``. Run ``place-2`` is the
@@ -106,3 +114,9 @@ Run bank-route-6 is the bank of run release-1, a ``make signoff`` from a
 clean clone of commit 792dbe0, with repair's fanout bound of 32; run
 top-62 is the ECO stage of that commit on top-61's route, in the build
 folder. Both are recorded in ``closure.rst``, section 8.
+
+Run release-3 is a ``make signoff`` of a clean clone of commit eb67175
+with an empty build folder, recorded in ``closure.rst``, section 10. Its
+rows ``bank change`` are the late change on its closed bank. Run release-2
+(commit a43c455) was lost with its machine before its top was routed
+(``closure.rst``, section 9.4); its bank stages read as release-3's.

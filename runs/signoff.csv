@@ -23,8 +23,8 @@ l1d_bank,excepted_endpoints,0
 l1d_bank,exceptions,2
 l1d_bank,hold_slack_ns,0.00575
 l1d_bank,period_ns,1.25
-l1d_bank,power_mw,10.5021
-l1d_bank,setup_slack_ns,0.009019
+l1d_bank,power_mw,10.504
+l1d_bank,setup_slack_ns,0.048799
 l1d_bank,synth_cells,12284
 l1d_bank,timed_endpoints,11660
 l1d_bank,wire_length_um,113531
@@ -37,8 +37,8 @@ l1d_bank_eco,excepted_endpoints,0
 l1d_bank_eco,exceptions,2
 l1d_bank_eco,hold_slack_ns,0.006055
 l1d_bank_eco,period_ns,1.25
-l1d_bank_eco,power_mw,10.5032
-l1d_bank_eco,setup_slack_ns,-0.010772
+l1d_bank_eco,power_mw,10.5052
+l1d_bank_eco,setup_slack_ns,0.050453
 l1d_bank_eco,synth_cells,12165
 l1d_bank_eco,timed_endpoints,11676
 l1d_bank_eco,wire_length_um,113983
