@@ -229,9 +229,9 @@ records in ``runs/``. The findings are listed in the following table.
      - Flat timing's bank clock offset read -25.3 to -31.4 ps at SS (banks 3 and 7 over the 30 ps of the specification, section 8) and -9.0 to -13.5 ps at FF on top-62. The tree aims the feed on the kit's clock wire RC (51.4 ohm/um), and the routed feed nets extract at about 20 ohm/um: the bank pins arrive 35 to 41 ps earlier at SS after the route than at global route, while the top registers' mean stays within 1 ps.
      - high
      - The top's ECO stage measures the eight offsets on its extraction and, when their mean is more than 10 ps early, puts delay cells ahead of the feed's root buffer, as many as the mean over one cell's measured delay, routed with the stage's other changes under the ``clock_feed`` rule (``eco_feed_balance``). Flat timing judges the offset in ``func`` at SS and FF.
-     - Run release-3: 2 delay cells; the banks read +6.5 to +16.1 ps from the top registers' mean at SS and FF by the flow's measure, against -48.7 to -17.3 ps before (``runs/closure.rst``, sections 9 and 10). Flat timing on it did not finish in that run.
+     - Run release-3: 2 delay cells; the banks read +6.5 to +16.1 ps from the top registers' mean at SS and FF by the flow's measure, against -48.7 to -17.3 ps before; flat timing reads +9.1 to +19.6 ps at SS and FF, and top-to-bank skew at SS -11.0 to +6.1 ps (``runs/closure.rst``, sections 9 and 10).
    * - C17
-     - After the top's ECO stage and its full route (run release-3), setup read -24.6 ps at SS on stage T and 19 pins missed slew. Two BUFx2 that the stage's 60 um wire bound put in series on one net carry 207 ps of the worst path, at 182 and 209 ps of slew: the bound and the repair size the buffers of the nets that the stage builds on the placement's estimate, which has no wire for them.
+     - After the top's ECO stage and its full route (run release-3), setup read -24.6 ps at SS on stage T and 19 pins missed slew. Two BUFx2 that the stage's 60 um wire bound put in series on one net carry 207 ps of the worst path, at 182 and 209 ps of slew: the bound and the repair size the buffers of the nets that the stage builds on the placement's estimate, which has no wire for them. Flat timing adds 7 setup misses at SS (-122.5 ps), all through one net that an INVx6 drives with 156 fF to the eight banks.
      - high
      - Not yet built: route the stage's nets globally first, and size them on global-route parasitics (setup and electrical repair of those nets only) before the detailed route, with no BUFx2 on the bound's buffers.
      - Open: run release-3, ``runs/closure.rst``, section 10.2
