@@ -634,6 +634,18 @@ close $handle
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The nets that the stage creates, or whose pins it changes, are timed
+# on the placement's estimate, and every other net keeps its extracted
+# parasitics: every net is estimated, and the extraction is read over
+# the estimate again, so that the resizer estimates only the nets that
+# it changes. Without an estimate the timer saw only the new nets' pins,
+# and the wire bound's repair put two BUFx2 in series on stage T that
+# took 207 ps once routed (runs/closure.rst, section 11).
+estimate_parasitics -placement
+foreach corner $eco_corners {
+  read_spef -corner $corner $spef
+}
 lassign [eco_snapshot] insts_before nets_before
 
 global_route -start_incremental
@@ -654,35 +666,51 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0 \
   -max_buffer_percent $eco_buffer_pct
 
 # The nets that the stage and the repair create, or whose pins they
-# change, have no extracted wires that fit them, and the timer sees only
-# their pins: a BUFx6f that repair put on 15 loads read 435 ps of slew once
-# routed (run top-61). A bound on wire length, which repair takes from
-# the placement's geometry, buffers them. A bound on every net added 2,384
-# buffers at the top, on nets whose extracted slew was met (runs/closure.rst,
-# section 7.5), so the bound applies to those nets only: every other
-# signal net is marked do-not-touch for one more repair, and the marks
-# are taken off after it.
+# change, have no extracted wires that fit them, and the placement's
+# estimate passes a net that detours once routed: a BUFx6f that repair
+# put on 15 loads read 435 ps of slew once routed (run top-61). A bound
+# on wire length, which repair takes from the placement's geometry,
+# buffers them. A bound on every net added 2,384 buffers at the top, on
+# nets whose extracted slew was met (runs/closure.rst, section 7.5), so
+# the bound applies to those nets only: every other signal net is marked
+# do-not-touch for the bound and for the setup repair after it, and the
+# marks are taken off after them. The setup repair sizes the buffers
+# that the bound and the hold repair added on their estimated wires; it
+# removes no buffer, so that the hold buffers stay, and it clones no
+# gate and swaps no pins, which would change the marked nets.
+lassign [eco_snapshot] insts_mid nets_mid
+set marked {}
 set eco_bounded 0
-if {$eco_max_wire_um > 0} {
-  lassign [eco_snapshot] insts_mid nets_mid
-  set marked {}
-  foreach net [eco_signal_nets] {
-    set name [$net getName]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_mid $name]} {
-      if {![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend marked $net
-      }
-    } else {
-      incr eco_bounded
+foreach net [eco_signal_nets] {
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_mid $name]} {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend marked $net
     }
-  }
-  utl::info FLW 541 "eco: wire bound of $eco_max_wire_um um on $eco_bounded new or changed nets, [llength $marked] nets kept"
-  repair_design -max_wire_length $eco_max_wire_um
-  foreach net $marked {
-    $net setDoNotTouch 0
+  } else {
+    incr eco_bounded
   }
 }
+if {$eco_max_wire_um > 0} {
+  utl::info FLW 541 "eco: wire bound of $eco_max_wire_um um on $eco_bounded new or changed nets, [llength $marked] nets kept"
+  repair_design -max_wire_length $eco_max_wire_um
+}
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal \
+  -skip_gate_cloning -skip_pin_swap -max_buffer_percent $eco_buffer_pct
+foreach net $marked {
+  $net setDoNotTouch 0
+}
+if {$eco_max_wire_um <= 0} {
+  set eco_bounded 0
+}
+lassign [eco_slacks] setup_estimated hold_estimated
+set handle [open $out/5_3_eco.rpt a]
+flow_report $handle "setup before the route, new nets estimated ($setup_corner, ps)" [format %.1f $setup_estimated]
+flow_report $handle "hold before the route, new nets estimated ($hold_corner, ps)"   [format %.1f $hold_estimated]
+flow_report $handle "slew misses before the route, new nets estimated"   [sta::max_slew_violation_count]
+flow_report $handle "capacitance misses before the route, new nets estimated" [sta::max_capacitance_violation_count]
+close $handle
 
 # Every cell that was there and kept its master and place is locked, so
 # that only the new, resized and moved cells move, and the other wires

@@ -30,7 +30,61 @@ read_spef -corner $corner $out/views/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $out/views/${design}_$corner.lib.tmp
-file rename -force $out/views/${design}_$corner.lib.tmp $out/views/${design}_$corner.lib
+
+# The model carries no slew limit, so a parent's repair and sign-off
+# checked none at the block's pins: at the top, one inverter drove
+# fill_vtag[10] of all eight banks, the top passed it, and flat timing
+# read 1,485 ps of slew at a bank's first buffer and 122.5 ps of setup
+# lost (runs/closure.rst, section 11). The block was built with the
+# kit's cells, whose pins all carry one slew limit (their libraries'
+# defaults differ and no pin uses them), so the model takes that limit
+# as the default of its own pins, in the same time unit.
+proc views_lib_values {file name} {
+  set handle [open $file rb]
+  if {[string match *.gz $file]} {
+    zlib push gunzip $handle
+  }
+  set text [read $handle]
+  close $handle
+  set pattern [format {\m%s\s*:\s*"?([^";\n]+?)"?\s*;} $name]
+  return [lmap {- value} [regexp -all -inline $pattern $text] {string trim $value}]
+}
+
+set tag [lindex $kit_corners [expr {[lsearch -exact $kit_corners $corner] + 1}]]
+set limits {}
+foreach lib [kit_cell_libs $tag $place_flavours] {
+  if {[views_lib_values $lib time_unit] ne "1ps"} {
+    error "views: $lib does not count time in ps"
+  }
+  lappend limits {*}[views_lib_values $lib max_transition]
+}
+set limits [lsort -unique -real $limits]
+if {[llength $limits] != 1} {
+  error "views: the kit's cell pins carry the slew limits {$limits}, not one"
+}
+set model $out/views/${design}_$corner.lib.tmp
+if {[views_lib_values $model time_unit] ne "1ps"} {
+  error "views: the timing model does not count time in ps"
+}
+set handle [open $model]
+set lines [split [read $handle] \n]
+close $handle
+set placed 0
+set kept {}
+foreach line $lines {
+  lappend kept $line
+  if {!$placed && [regexp {^\s*time_unit\s*:} $line]} {
+    lappend kept "  default_max_transition         : [lindex $limits 0];"
+    set placed 1
+  }
+}
+if {!$placed} {
+  error "views: no time_unit line in the timing model"
+}
+set handle [open $model w]
+puts -nonewline $handle [join $kept \n]
+close $handle
+file rename -force $model $out/views/${design}_$corner.lib
 
 set handle [open $out/views/${design}_$corner.rpt w]
 flow_report $handle "corner" $corner

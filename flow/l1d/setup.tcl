@@ -7,7 +7,9 @@
 set design          l1d
 set rtl_top_file    rtl/l1d.v
 set rtl_library     rtl
-set threads         8
+# The top's detailed route and its ECO route set its wall time (97.7 and
+# 85.2 minutes at 8 threads in release-3); results repeat at a fixed count.
+set threads         12
 
 # ---- synthesis -----------------------------------------------------
 
