@@ -184,6 +184,53 @@ proc eco_destroy_wires {nets} {
   }
 }
 
+# A copy of the extraction without the listed nets (names as the
+# database gives them), so that reading it leaves them as they were.
+# Returns how many nets it left out.
+proc eco_spef_without {from to nets} {
+  set drop [dict create]
+  foreach name $nets {
+    dict set drop [string map {\\ {}} $name] 1
+  }
+  set ids [dict create]
+  set in [open $from r]
+  set handle [open $to.tmp w]
+  fconfigure $in -buffersize 1048576
+  fconfigure $handle -buffersize 1048576
+  set section head
+  set skip 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {$section eq "head" && $line eq "*NAME_MAP"} {
+      set section map
+    } elseif {$section eq "map"} {
+      if {[regexp {^\*([0-9]+)\s+(\S+)$} $line -> id name]} {
+        if {[dict exists $drop [string map {\\ {}} $name]]} {
+          dict set ids *$id 1
+        }
+      } elseif {[string match {[*]*} $line]} {
+        set section body
+      }
+    }
+    if {$section eq "body" && [string match {[*]D_NET *} $line]} {
+      set skip [dict exists $ids [lindex [split $line] 1]]
+      incr dropped $skip
+    }
+    if {!$skip} {
+      puts $handle $line
+    } elseif {$line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $in
+  close $handle
+  if {$section ne "body"} {
+    error "eco: $from has no name map and nets"
+  }
+  file rename -force $to.tmp $to
+  return $dropped
+}
+
 # The net of a pin as the router names it: inst/pin, or PIN/port
 proc eco_pin_net {name} {
   global block
@@ -634,18 +681,6 @@ close $handle
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# The nets that the stage creates, or whose pins it changes, are timed
-# on the placement's estimate, and every other net keeps its extracted
-# parasitics: every net is estimated, and the extraction is read over
-# the estimate again, so that the resizer estimates only the nets that
-# it changes. Without an estimate the timer saw only the new nets' pins,
-# and the wire bound's repair put two BUFx2 in series on stage T that
-# took 207 ps once routed (runs/closure.rst, section 11).
-estimate_parasitics -placement
-foreach corner $eco_corners {
-  read_spef -corner $corner $spef
-}
 lassign [eco_snapshot] insts_before nets_before
 
 global_route -start_incremental
@@ -661,6 +696,34 @@ if {$feed_todo > 0} {
   utl::info FLW 543 "eco: $feed_todo feed delay cells at the feed's root, $feed_net_count delay cell nets on the clock_feed rule"
 }
 set port_cells [eco_port_hold_cells $port_todo]
+
+# The nets that the stage creates, or whose pins it changes, are timed
+# on the placement's estimate, and every other net keeps its extracted
+# parasitics: every net is estimated, and the extraction without the
+# nets edited so far is read over the estimate, so that the resizer
+# estimates only the nets that it changes from here on. Without an
+# estimate the timer saw only the new nets' pins, and the wire bound's
+# repair put two BUFx2 in series on stage T that took 207 ps once routed
+# (runs/closure.rst, section 11). The estimate comes after the edits
+# above, since the resizer stops on nets edited after it (EST-0104).
+lassign [eco_snapshot] - nets_edited
+set edited {}
+dict for {name pins} $nets_edited {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    lappend edited $name
+  }
+}
+estimate_parasitics -placement
+set kept_spef $out/5_3_eco-kept.spef
+set dropped [eco_spef_without $spef $kept_spef $edited]
+foreach corner $eco_corners {
+  read_spef -corner $corner $kept_spef
+}
+file delete $kept_spef
+utl::info FLW 544 "eco: [llength $edited] nets edited by the stage, $dropped of them left out of the extraction and timed on the estimate"
+foreach name [lrange $edited 0 1] {
+  report_net -digits 2 $name
+}
 repair_design -slew_margin $eco_repair_margin_pct -cap_margin $eco_repair_margin_pct
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0 \
   -max_buffer_percent $eco_buffer_pct
