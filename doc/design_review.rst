@@ -14,7 +14,7 @@ requirements and the plan, and a second time later from the same material
 (rows S1 to S3). Rows after R11 were found during the design. Rows E1 to E6
 are from the review of the late change (the specification, section 11)
 against the specification, made before its RTL was written, and row E7 from
-its sign-off run. Rows C1 to C15 are faults of the flow found in the routed
+its sign-off run. Rows C1 to C19 are faults of the flow found in the routed
 and signed-off layouts.
 Each finding is
 a failing case worked through the plan, with its fix and the test or run that
@@ -231,7 +231,17 @@ records in ``runs/``. The findings are listed in the following table.
      - The top's ECO stage measures the eight offsets on its extraction and, when their mean is more than 10 ps early, puts delay cells ahead of the feed's root buffer, as many as the mean over one cell's measured delay, routed with the stage's other changes under the ``clock_feed`` rule (``eco_feed_balance``). Flat timing judges the offset in ``func`` at SS and FF.
      - Run release-3: 2 delay cells; the banks read +6.5 to +16.1 ps from the top registers' mean at SS and FF by the flow's measure, against -48.7 to -17.3 ps before; flat timing reads +9.1 to +19.6 ps at SS and FF, and top-to-bank skew at SS -11.0 to +6.1 ps (``runs/closure.rst``, sections 9 and 10).
    * - C17
-     - After the top's ECO stage and its full route (run release-3), setup read -24.6 ps at SS on stage T and 19 pins missed slew. Two BUFx2 that the stage's 60 um wire bound put in series on one net carry 207 ps of the worst path, at 182 and 209 ps of slew: the bound and the repair size the buffers of the nets that the stage builds on the placement's estimate, which has no wire for them. Flat timing adds 7 setup misses at SS (-122.5 ps), all through one net that an INVx6 drives with 156 fF to the eight banks.
+     - After the top's ECO stage and its full route (run release-3), setup read -24.6 ps at SS on stage T and 19 pins missed slew. Two BUFx2 that the stage's 60 um wire bound put in series on one net carry 207 ps of the worst path, at 182 and 209 ps of slew: the stage's repairs timed the nets that it builds with no wire at all, since it read its extraction and made no estimate.
      - high
-     - Not yet built: route the stage's nets globally first, and size them on global-route parasitics (setup and electrical repair of those nets only) before the detailed route, with no BUFx2 on the bound's buffers.
-     - Open: run release-3, ``runs/closure.rst``, section 10.2
+     - The stage estimates every net after its feed and port edits and reads its extraction, less the nets those edits changed, over the estimate, so that its own nets are timed on the placement's estimate and every other net on the extraction; after the wire bound a setup repair runs with every other net do-not-touch (commits e8d9767, 1e177d4). A net that the full route lengthens is not covered (row C19).
+     - Run top-63: before its route the stage read setup +22.6 ps, hold +7.1 ps and no slew or capacitance miss on that timing; after the route and 220 swaps, setup +9.9 ps at SS and hold +8.9 ps at FF (``runs/closure.rst``, section 11)
+   * - C18
+     - Flat timing of release-3 missed setup at SS by 122.5 ps on 7 endpoints through one net, an inverter driving ``fill_vtag[10]`` of all eight banks with 93.5 fF of wire: the bank's timing model had no slew limit, so no stage of the top and not its sign-off run checked slew at a bank's pin, and its scalar setup constraints hold no delay of the bank's first buffer at a slow input slew.
+     - high
+     - The view script writes the kit's pin slew limit (320 ps, read from the kit's cell libraries for the corner, one value required) as the model's ``default_max_transition``, for the bank's views and the top's hand-off views (commit e8d9767).
+     - Run top-63: the top's repair buffers the banks' input nets from placement on; flat timing, ``runs/closure.rst``, section 11
+   * - C19
+     - The top's ECO stage routes every net again from the guides, and the route lengthens nets that no repair touched: ``_03597_`` went from 11.1 to 43.5 fF of wire in release-3, and in top-63 the slew misses rose from 10 before the stage to 42 after its route, on nets such as ``_08582_`` (one INVx2 with 50.6 fF of wire to pins about 40 um apart).
+     - high
+     - Not fixed: an incremental route of the stage's own nets that converges at the top.
+     - Open: runs release-3 and top-63, ``runs/closure.rst``, section 11
