@@ -68,6 +68,11 @@ release-3    eb67175    bank change  eco      +54.6   0        +6.1     n/a     
 release-3    eb67175    ``l1d``      cts      +18.8   0        +10.0    n/a      n/a   5,346.4
 release-3    eb67175    ``l1d``      grt      +41.4   0        +11.9    0        n/a   5,472.0
 release-3    eb67175    ``l1d``      drt      -18.0   -30.9    -11.6    n/a      0     5,472.0
+release-3    eb67175    ``l1d``      eco      -24.6   -33.3    +6.8     n/a      0     5,533.5
+top-63       1e177d4    ``l1d``      cts      +15.6   0        +10.0    n/a      n/a   5,386.6
+top-63       1e177d4    ``l1d``      grt      +19.8   0        +10.5    0        n/a   5,525.8
+top-63       1e177d4    ``l1d``      drt      -38.5   -663.7   -10.2    n/a      0     5,525.8
+top-63       1e177d4    ``l1d``      eco      +9.9    0        +8.9     n/a      0     5,597.2
 ============ ========== ============ ======== ======= ======== ======== ======== ===== ==========
 
 Run ``place-1`` is recorded in ``first_placement.rst``. Run ``place-2`` is the
@@ -120,3 +125,11 @@ with an empty build folder, recorded in ``closure.rst``, section 10. Its
 rows ``bank change`` are the late change on its closed bank. Run release-2
 (commit a43c455) was lost with its machine before its top was routed
 (``closure.rst``, section 9.4); its bank stages read as release-3's.
+
+Run top-63 is the top alone, rebuilt from synthesis with 12 threads in a
+clone of commit 1e177d4 whose build folder held release-3's bank and late
+change on it, copied from that run: the bank's stages kept their stamps,
+its ECO stage ran again with a byte-identical database, and only its
+views were written again (now with the slew limit). It is recorded in
+``closure.rst``, section 11. It is not a ``make signoff`` of a clean
+clone.
