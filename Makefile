@@ -18,7 +18,11 @@ CORNERS  := ss tt ff
 # route costs as much as the level's own route. The top's slew, hold and
 # clock-leaf misses need buffers, and its incremental route of 69 buffers
 # stood at 5,402 router violations in its second pass, so it routes every
-# net again from the guides (runs/closure.rst). Its port hold margin
+# net again from the guides (runs/closure.rst). An incremental route of
+# top-63's 1,429 nets later reached 0 violations in 40.5 minutes but left
+# the same slew pins (runs/closure.rst, section 11.6), so the top keeps
+# the full route until the stage repairs its own nets on global-route
+# parasitics. Its port hold margin
 # covers the flat netlist's port reference, the mean clock arrival over
 # all registers, which the banks' registers put 14 to 19 ps later than
 # the top's own. The values are part of the

@@ -241,7 +241,7 @@ records in ``runs/``. The findings are listed in the following table.
      - The view script writes the kit's pin slew limit (320 ps, read from the kit's cell libraries for the corner, one value required) as the model's ``default_max_transition``, for the bank's views and the top's hand-off views (commit e8d9767).
      - Run top-63: the top's repair buffers the banks' input nets from placement on; flat timing, ``runs/closure.rst``, section 11
    * - C19
-     - The top's ECO stage routes every net again from the guides, and the route lengthens nets that no repair touched: ``_03597_`` went from 11.1 to 43.5 fF of wire in release-3, and in top-63 the slew misses rose from 10 before the stage to 42 after its route, on nets such as ``_08582_`` (one INVx2 with 50.6 fF of wire to pins about 40 um apart).
+     - After the top's ECO stage the slew misses rose from 10 to 42 in top-63, on nets that the stage created or changed, such as ``net13660`` (the wire bound's BUFx16f on 33 loads) and ``_08582_`` (one INVx2 with 50.6 fF of wire to pins about 40 um apart): their routed wire is far longer than the placement's estimate on which the stage repaired them; the likely cause, the incremental global route's guides through the busy centre, was not checked. The same 42 pins miss after an incremental route as after the full one.
      - high
-     - Not fixed: an incremental route of the stage's own nets that converges at the top.
-     - Open: runs release-3 and top-63, ``runs/closure.rst``, section 11
+     - Not fixed: time and repair the stage's own nets on the incremental global route's parasitics before the detailed route. The incremental route itself now converges at the top (0 violations, 40.5 minutes, one DRT-1231 retry) but does not mend the slew (62 pins).
+     - Open: runs release-3 and top-63 and the trial of ``runs/closure.rst``, section 11.6
