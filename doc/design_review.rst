@@ -243,5 +243,5 @@ records in ``runs/``. The findings are listed in the following table.
    * - C19
      - After the top's ECO stage the slew misses rose from 10 to 42 in top-63, on nets that the stage created or changed, such as ``net13660`` (the wire bound's BUFx16f on 33 loads) and ``_08582_`` (one INVx2 with 50.6 fF of wire to pins about 40 um apart): their routed wire is far longer than the placement's estimate on which the stage repaired them; the likely cause, the incremental global route's guides through the busy centre, was not checked. The same 42 pins miss after an incremental route as after the full one.
      - high
-     - Not fixed: time and repair the stage's own nets on the incremental global route's parasitics before the detailed route. The incremental route itself now converges at the top (0 violations, 40.5 minutes, one DRT-1231 retry) but does not mend the slew (62 pins).
-     - Open: runs release-3 and top-63 and the trial of ``runs/closure.rst``, section 11.6
+     - After its route and swaps the stage runs up to two electrical rounds on the extraction (commit 6de1203): the loads of each net whose wire, not its driver, makes the slew go to a buffer at their centre; repair_design and a hold repair follow, with only the round's own nets on the estimate; the changed nets are routed again incrementally and swapped again; a round stands only if it leaves no more misses and hold no worse. The wire's detours (295 um of M7 on ``_08582_``) point at horizontal congestion in the strip's centre, which was not read from the congestion map and stays.
+     - Run top-64: one round (15 buffers at far loads, 30 cells, 63 nets, 40.5 minutes of routing) left no slew or capacitance miss in the flow, with setup +15.2 ps and hold +7.2 ps; trials and sign-off in ``runs/closure.rst``, section 12

@@ -1,19 +1,19 @@
 name,figure,value
 l1d,bench_load_to_use_cycles,6
 l1d,bench_loads_per_cycle,3.264
-l1d,cell_area_um2,5549.21
+l1d,cell_area_um2,5552.88
 l1d,core_area_um2,68221.3
 l1d,die_area_um2,68221.3
 l1d,excepted_endpoints,634
 l1d,exceptions,20
-l1d,hold_slack_ns,0.008948
+l1d,hold_slack_ns,0.007187
 l1d,max_delays_ns,1.25
 l1d,period_ns,1.25
-l1d,power_mw,95.7077
-l1d,setup_slack_ns,0.00994
+l1d,power_mw,95.7083
+l1d,setup_slack_ns,0.015235
 l1d,synth_cells,36563
 l1d,timed_endpoints,22728
-l1d,wire_length_um,633348
+l1d,wire_length_um,632247
 l1d_bank,bench_load_to_use_cycles,6
 l1d_bank,bench_loads_per_cycle,3.264
 l1d_bank,cell_area_um2,2378.99
