@@ -233,6 +233,13 @@ from the bank's views), and the mean latency from ``clk`` to the top's
 registers is 551.8 ps at SS and 328.3 ps at FF after the top's ECO stage,
 which put two feed delay cells ahead of the bank feed's root.
 
+For run top-64 (commit 6de1203, on release-3's bank), the top's report
+after its ECO stage gives a mean latency from ``clk`` to the top's
+registers of 557.2 ps at SS and 331.5 ps at FF, with two feed delay cells
+and 426 port hold delay cells; flat timing puts each bank's register mean
++3.1 to +18.7 ps from the top registers' mean at SS and +5.1 to +15.3 ps
+at FF (``runs/closure.rst``, section 12.4).
+
 5. Resets
 =========
 
