@@ -103,12 +103,13 @@ reason = "a write to CTRL takes bits 4:0, and the other bits of the write data h
 # ----------------------------------------------------------------------------
 
 # Only the bank's inside changes. The top keeps its logic, pins, outline,
-# bank places and clock tree as closed, with no cell added.
+# bank places and clock tree as closed; its ECO stage may add buffers and
+# size cells in place on the new bank views, and moves no start cell. An
+# except entry would name a cell that a run moves, with its reason; run
+# eco-top-64 moved none.
 [frozen]
 start = "build/l1d/6_final.odb"
 keep  = ["ports", "logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_34119_"]
-reason = "the ECO stage's electrical repair on the new bank views gave this cell a larger size, and legalization placed the new footprint 0.8 um away and mirrored; the other changes are added buffers and delay cells, which placement does not count"
 
 # ----------------------------------------------------------------------------
 # Change size
