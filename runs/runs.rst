@@ -74,6 +74,7 @@ top-63       1e177d4    ``l1d``      grt      +19.8   0        +10.5    0       
 top-63       1e177d4    ``l1d``      drt      -38.5   -663.7   -10.2    n/a      0     5,525.8
 top-63       1e177d4    ``l1d``      eco      +9.9    0        +8.9     n/a      0     5,597.2
 top-64       6de1203    ``l1d``      eco      +15.2   0        +7.2     n/a      0     5,600.8
+eco-top-64   6de1203    ``l1d``      eco      +12.3   0        +9.2     n/a      0     5,602.9
 ============ ========== ============ ======== ======= ======== ======== ======== ===== ==========
 
 Run ``place-1`` is recorded in ``first_placement.rst``. Run ``place-2`` is the
@@ -138,4 +139,7 @@ clone.
 Run top-64 is the top's ECO stage of commit 6de1203 (with its electrical
 rounds) and the stages after it, run again in top-63's build folder on
 top-63's routed database; the bank's ECO stage ran again there with a
-byte-identical database. It is recorded in ``closure.rst``, section 12.
+byte-identical database. Run eco-top-64 is the late change at the top
+on top-64 (``make eco-final-l1d eco-views-l1d`` in the same folder, on
+release-3's bank after the change). Both are recorded in
+``closure.rst``, section 12.

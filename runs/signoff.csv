@@ -44,16 +44,16 @@ l1d_bank_eco,timed_endpoints,11676
 l1d_bank_eco,wire_length_um,113983
 l1d_eco,bench_load_to_use_cycles,6
 l1d_eco,bench_loads_per_cycle,3.264
-l1d_eco,cell_area_um2,5448.39
+l1d_eco,cell_area_um2,5554.91
 l1d_eco,core_area_um2,68221.3
 l1d_eco,die_area_um2,68221.3
 l1d_eco,excepted_endpoints,634
 l1d_eco,exceptions,20
-l1d_eco,hold_slack_ns,0.004447
+l1d_eco,hold_slack_ns,0.009165
 l1d_eco,max_delays_ns,1.25
 l1d_eco,period_ns,1.25
-l1d_eco,power_mw,95.6036
-l1d_eco,setup_slack_ns,0.006283
+l1d_eco,power_mw,95.7176
+l1d_eco,setup_slack_ns,0.012342
 l1d_eco,synth_cells,36563
 l1d_eco,timed_endpoints,22792
-l1d_eco,wire_length_um,620057
+l1d_eco,wire_length_um,631968
