@@ -13,6 +13,13 @@
 #
 # Each sign-off run is recorded (--record), which renews runs/signoff.csv.
 # Every step's verdict and wall time go to build/signoff_all/summary.txt.
+#
+# The bank's branch runs at a lower priority (nice), since the top's flow
+# is the longest chain and the bank's branch has that chain's time to
+# finish in; priority changes no result, since each flow pins its thread
+# count. The last sign-off run, of the late change at the top, runs alone
+# and takes SIGNOFF_JOBS_LAST cores; the flat timing of the late change
+# runs FLAT_JOBS_LAST sessions at once (about 2.7 GB each).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -21,6 +28,9 @@ mkdir -p "$log_dir"
 summary="$log_dir/summary.txt"
 : >"$summary"
 jobs_signoff=${SIGNOFF_JOBS:-4}
+jobs_signoff_last=${SIGNOFF_JOBS_LAST:-12}
+flat_jobs_last=${FLAT_JOBS_LAST:-6}
+bank_nice=${BANK_BRANCH_NICE:-10}
 
 # Run one step, record its verdict and return its status
 step() {
@@ -50,7 +60,7 @@ skipped() {
 }
 
 run_signoff() {
-    signoff run "$1" -j "$jobs_signoff" --record
+    signoff run "$1" -j "${2:-$jobs_signoff}" --record
 }
 
 start=$SECONDS
@@ -66,8 +76,9 @@ if ! step bank-flow make final-l1d_bank views-l1d_bank; then
     exit 1
 fi
 
-# Bank sign-off, then the late change on the closed bank
+# Bank sign-off, then the late change on the closed bank, at a lower priority
 (
+    renice -n "$bank_nice" -p "$BASHPID" >/dev/null
     step bank-signoff run_signoff signoff/l1d_bank.toml
     if step eco-bank-flow make eco-rtl eco-tb eco-synth eco-final-l1d_bank eco-views-l1d_bank; then
         step eco-bank-signoff run_signoff signoff/l1d_bank_eco.toml
@@ -106,7 +117,9 @@ if [ "$top_ok" -eq 1 ] && [ -f build/eco/l1d_bank/views.sha256 ]; then
     eco_top_ok=1
     (
         if step eco-top-flow make eco-final-l1d eco-views-l1d; then
-            step eco-top-signoff run_signoff signoff/l1d_eco.toml
+            # the top's sign-off run ends first as a rule; never overlap it
+            until grep -qE '^top-signoff ' "$summary"; do sleep 30; done
+            step eco-top-signoff run_signoff signoff/l1d_eco.toml "$jobs_signoff_last"
         else
             skipped eco-top-signoff eco-top-flow
         fi
@@ -129,7 +142,7 @@ fi
 if [ "$eco_top_ok" -eq 1 ]; then
     wait "$eco_top_branch"
     if grep -qE '^eco-top-signoff +(pass|FAIL) ' "$summary"; then
-        step eco-flat-timing make flat-timing-eco
+        step eco-flat-timing make flat-timing-eco FLAT_JOBS="$flat_jobs_last"
     else
         skipped eco-flat-timing eco-top-signoff
     fi
