@@ -8,7 +8,8 @@
 # pitch), so 1.0 is every track of the bin full along its whole length.
 # Prints the use of each layer by bin row over a band of y. With --cell-lef
 # (the kit's cell LEFs) it also prints the placed cells' area over the
-# band's area by bin column, fillers, taps and decaps left out.
+# band's area by bin column, fillers, taps and decaps left out; with
+# --cell-lef alone it reads an unrouted DEF too.
 #
 #   route_density.py --def 6_final.def --lef TECH.lef --bin 6 \
 #       --ymin 95 --ymax 150 --layers M4 M6
@@ -43,7 +44,7 @@ def read_lef(path):
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
 
-def read_def(path, bin_um, layers):
+def read_def(path, bin_um, layers, need_wire):
     dbu = None
     die = None
     use = {}
@@ -80,7 +81,7 @@ def read_def(path, bin_um, layers):
                 segments += 1
     if dbu is None or die is None:
         sys.exit("route_density: no UNITS or DIEAREA in the DEF")
-    if segments == 0:
+    if segments == 0 and need_wire:
         sys.exit("route_density: no routed wire in the DEF's NETS")
     return die, use, segments
 
@@ -113,14 +114,16 @@ def main():
     ap.add_argument("--bin", type=float, default=4.0)
     ap.add_argument("--ymin", type=float, required=True)
     ap.add_argument("--ymax", type=float, required=True)
-    ap.add_argument("--layers", nargs="+", required=True)
+    ap.add_argument("--layers", nargs="+", default=[])
     ap.add_argument("--cell-lef", nargs="+", default=[])
     a = ap.parse_args()
+    if not a.layers and not a.cell_lef:
+        sys.exit("route_density: give --layers, --cell-lef or both")
     layers = read_lef(a.lef)
     for layer in a.layers:
         if layer not in layers:
             sys.exit(f"route_density: layer {layer} not in the LEF")
-    die, use, segments = read_def(a.def_path, a.bin, layers)
+    die, use, segments = read_def(a.def_path, a.bin, layers, bool(a.layers))
     b = a.bin
     cols = int(die[2] // b) + 1
     rows = [r for r in range(int(die[3] // b) + 1) if a.ymin <= r * b and (r + 1) * b <= a.ymax]
