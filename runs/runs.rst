@@ -75,6 +75,16 @@ top-63       1e177d4    ``l1d``      drt      -38.5   -663.7   -10.2    n/a     
 top-63       1e177d4    ``l1d``      eco      +9.9    0        +8.9     n/a      0     5,597.2
 top-64       6de1203    ``l1d``      eco      +15.2   0        +7.2     n/a      0     5,600.8
 eco-top-64   6de1203    ``l1d``      eco      +12.3   0        +9.2     n/a      0     5,602.9
+top-dens-1   6477fae+   ``l1d``      grt      +40.6   0        +7.4     0        n/a   5,605.1
+release-4    3209aba    ``l1d_bank`` cts      +11.6   0        +10.0    n/a      n/a   2,403.7
+release-4    3209aba    ``l1d_bank`` grt      +5.5    0        +7.6     0        n/a   2,410.0
+release-4    3209aba    ``l1d_bank`` drt      +9.0    0        +5.8     n/a      0     2,410.0
+release-4    3209aba    ``l1d_bank`` eco      +49.0   0        +5.8     n/a      0     2,410.0
+release-4    3209aba    bank change  eco      +54.6   0        +6.1     n/a      0     n/a
+release-4    3209aba    ``l1d``      cts      +15.6   0        +10.0    n/a      n/a   5,386.6
+release-4    3209aba    ``l1d``      grt      +19.8   0        +10.5    0        n/a   5,525.8
+release-4    3209aba    ``l1d``      drt      -38.5   -663.7   -10.2    n/a      0     5,525.8
+release-4    3209aba    ``l1d``      eco      +15.2   0        +7.2     n/a      0     5,600.8
 ============ ========== ============ ======== ======= ======== ======== ======== ===== ==========
 
 Run ``place-1`` is recorded in ``first_placement.rst``. Run ``place-2`` is the
@@ -143,3 +153,11 @@ byte-identical database. Run eco-top-64 is the late change at the top
 on top-64 (``make eco-final-l1d eco-views-l1d`` in the same folder, on
 release-3's bank after the change). Both are recorded in
 ``closure.rst``, section 12.
+
+Run top-dens-1 is the top's stages from global placement to global
+route of commit 6477fae with ``place_density`` 0.45 (the ``+``), from
+top-63's floorplan in a scratch folder (``closure.rst``, section 12.7).
+Run release-4 is the first part of a ``make signoff`` of a clean clone of
+commit 3209aba with an empty build folder (``closure.rst``, section 13);
+every stage output it wrote repeats top-63's, top-64's and release-3's
+bank's, so its rows read as theirs.
