@@ -131,6 +131,17 @@ module l1d #(
         .rst       (reg_rst)
     );
 
+    // The core reset as the register side sees it: asserted at once,
+    // released two reg_clk edges after rst_n rises
+    wire reg_core_rst;
+
+    l1d_reset_sync u_core_reset_reg_sync (
+        .clk       (reg_clk),
+        .rst_n     (rst_n),
+        .scan_mode (scan_mode),
+        .rst       (reg_core_rst)
+    );
+
     assign fill_ready    = ~rst_q;
     assign tlbfill_ready = ~rst_q;
 
@@ -146,6 +157,7 @@ module l1d #(
     l1d_regs u_regs (
         .reg_clk    (reg_clk),
         .reg_rst    (reg_rst),
+        .core_rst   (reg_core_rst),
         .reg_req    (reg_req),
         .reg_write  (reg_write),
         .reg_addr   (reg_addr),

@@ -191,6 +191,9 @@ module l1d_missq (
 
     // An entry stays four edges after its fill is marked. Loads that read
     // the old tags meanwhile find it and replay instead of asking again.
+    // An entry is sent at every edge at which its request is offered,
+    // whatever else it does at that edge, so that it asks once. A free
+    // entry is never offered, so allocation and sending never meet.
     always @(posedge clk) begin
         for (number = 0; number < ENTRIES; number = number + 1) begin
             if (rst_q) begin
@@ -201,13 +204,13 @@ module l1d_missq (
                 valid[number]              <= 1'b1;
                 sent[number]               <= 1'b0;
                 filled[number]             <= 1'b0;
-            end else if (mark[number]) begin
-                filled[number]             <= 1'b1;
-                countdown[2*number +: 2]   <= 2'd3;
             end else begin
                 if (send[number])
                     sent[number]           <= 1'b1;
-                if (filled[number]) begin
+                if (mark[number]) begin
+                    filled[number]         <= 1'b1;
+                    countdown[2*number +: 2] <= 2'd3;
+                end else if (filled[number]) begin
                     countdown[2*number +: 2] <= countdown[2*number +: 2] - 2'd1;
                     if (countdown[2*number +: 2] == 2'd0) begin
                         valid[number]      <= 1'b0;

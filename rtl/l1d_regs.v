@@ -5,6 +5,7 @@
 module l1d_regs (
     input  wire        reg_clk,
     input  wire        reg_rst,
+    input  wire        core_rst,
     input  wire        reg_req,
     input  wire        reg_write,
     input  wire [3:0]  reg_addr,
@@ -43,17 +44,24 @@ module l1d_regs (
     );
 
     // A transfer starts only after the previous acknowledge has fallen. An
-    // old acknowledge is never taken for a new transfer.
-    wire capture = reg_req & ~request_level & ~reg_ack & ~ack_seen;
-    wire respond = request_level & ack_seen;
-    wire finish = reg_ack & ~reg_req & ~ack_seen;
+    // old acknowledge is never taken for a new transfer. The acknowledge
+    // counts only outside a core reset (core_rst, this side's view of it):
+    // the reset undoes the access and clears the acknowledge level, so a
+    // level that reached this side before it is not taken, the request
+    // stays high, and the core side carries the access out again once the
+    // reset ends. When core_rst falls, the synchronized level was sampled
+    // after the core side's acknowledge had been cleared.
+    wire capture = reg_req & ~reg_rst & ~request_level & ~reg_ack & ~ack_seen;
+    wire taken   = ack_seen & ~core_rst;
+    wire respond = request_level & taken;
+    wire finish  = reg_ack & ~reg_req & ~ack_seen;
 
     always @(posedge reg_clk) begin
         if (reg_rst) begin
             request_level <= 1'b0;
             reg_ack       <= 1'b0;
         end else begin
-            request_level <= capture | (request_level & ~ack_seen);
+            request_level <= capture | (request_level & ~taken);
             reg_ack       <= respond | (reg_ack & ~finish);
         end
     end
@@ -61,9 +69,12 @@ module l1d_regs (
     wire hold_clk;
     wire read_clk;
 
+    // The held words change only at a capture, never in a register reset:
+    // the core side may still act on them for two edges after the request
+    // level falls. They have no reset value.
     l1d_clock_gate u_hold_gate (
         .clk         (reg_clk),
-        .enable      (capture | reg_rst),
+        .enable      (capture),
         .test_enable (scan_en),
         .gated_clk   (hold_clk)
     );
@@ -139,12 +150,16 @@ module l1d_regs (
         .gated_clk   (access_clk)
     );
 
+    // The snapshot changes only at an access, so that it stands from the
+    // access until the register side has loaded reg_rdata from it, also
+    // across a core reset. It has no reset value.
     always @(posedge access_clk) begin
         if (rst_q)
             ctrl <= 5'h1f;
         else if (write_ctrl)
             ctrl <= hold_wdata;
-        snapshot <= selected;
+        if (!rst_q)
+            snapshot <= selected;
     end
 
     // ======================================================================
