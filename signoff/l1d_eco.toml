@@ -63,20 +63,20 @@ reason = "request and acknowledge levels of the register port handshake, two flo
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.hold_write", "u_regs.hold_addr", "u_regs.hold_wdata"]
-reason = "held in reg_clk until the acknowledge returns, used in clk only behind the synchronized request"
+reason = "loaded in reg_clk only at a capture, which needs the request, the acknowledge and its synchronized level low and no register reset, and held until the acknowledge returns; used in clk only behind the synchronized request"
 
 # Read snapshot, taken only once the synchronized acknowledge is high
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.snapshot"]
-reason = "held in clk until the request falls, loaded into reg_rdata only behind the synchronized acknowledge"
+reason = "loaded in clk only at an access, never in a core reset, and held until the request falls; loaded into reg_rdata only behind the synchronized acknowledge and outside a core reset, which the register side sees through u_core_reset_reg_sync"
 
 # Resets: asserted asynchronously, released through their own synchronizers
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "core reset pin, released through u_core_reset_sync"
+reason = "core reset pin, released through u_core_reset_sync on clk and u_core_reset_reg_sync on reg_clk"
 
 [[crossing]]
 scheme = "reset"

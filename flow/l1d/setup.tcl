@@ -93,7 +93,10 @@ set route_top_layer     M7
 
 # ---- placement -----------------------------------------------------
 
-set place_density   0.60
+# The strip's logic spreads to its east end at 0.45. At 0.60 it packed
+# between x = 72 and 216 um, where M4 filled to 0.83 of its tracks and the
+# routed nets took long detours (runs/closure.rst, sections 12.6 and 14.3).
+set place_density   0.45
 set place_padding   0
 set setup_margin_ps 0
 set repair_tns_pct  100
