@@ -15,11 +15,11 @@ requirements and the plan, and a second time later from the same material
 are from the review of the late change (the specification, section 11)
 against the specification, made before its RTL was written, and row E7 from
 its sign-off run. Rows C1 to C19 are faults of the flow found in the routed
-and signed-off layouts.
-Each finding is
-a failing case worked through the plan, with its fix and the test or run that
-covers it. Bench runs are named by their plusargs, and flow runs by their
-records in ``runs/``. The findings are listed in the following table.
+and signed-off layouts. Rows F1 to F3 are faults of the top's RTL found in
+simulation at the ports of ``l1d`` after the layout, by legal inputs. Each
+finding is a failing case worked through the plan, with its fix and the test
+or run that covers it. Bench runs are named by their plusargs, and flow runs
+by their records in ``runs/``. The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +245,18 @@ records in ``runs/``. The findings are listed in the following table.
      - high
      - After its route and swaps the stage runs up to two electrical rounds on the extraction (commit 6de1203): the loads of each net whose wire, not its driver, makes the slew go to a buffer at their centre; repair_design and a hold repair follow, with only the round's own nets on the estimate; the changed nets are routed again incrementally and swapped again; a round stands only if it leaves no more misses and hold no worse. The wire's detours (295 um of M7 on ``_08582_``) point at horizontal congestion in the strip's centre, which was not read from the congestion map and stays.
      - Run top-64: one round (15 buffers at far loads, 30 cells, 63 nets, 40.5 minutes of routing) left no slew or capacitance miss in the flow, with setup +15.2 ps and hold +7.2 ps; trials and sign-off in ``runs/closure.rst``, section 12
+   * - F1
+     - A register transfer met by a core reset after the register side's acknowledge synchronizer had taken the core's level, and before ``reg_ack`` rose, was acknowledged during the reset, and its write was lost. ``CTRL`` read 0x1F after the reset, for 22 of 48 reset offsets from 0 to 29 ns after ``reg_req`` rose.
+     - high
+     - A third ``l1d_reset_sync`` (``u_core_reset_reg_sync``) takes ``rst_n`` into the ``reg_clk`` domain, and the register side takes the synchronized acknowledge only while it shows the core out of reset. The reset clears the core side's acknowledge level and undoes its access, the request level stays high, and the core side carries the access out again once the reset ends, so the transfer is acknowledged after the reset and its write takes effect then.
+     - ``test=reset_core`` (the core reset swept over a write's and a read's acknowledge)
+   * - F2
+     - In a register reset the held words followed the pins at every ``reg_clk`` edge, while the core side, just out of its own reset, still saw the request for two edges, so it wrote 0 to ``CTRL``, a value never written (both resets, the core released within two core cycles of the register reset's first edge). In the same way the snapshot was reloaded at every core edge of a core reset.
+     - high
+     - The held words are loaded only at a capture, never during a register reset, and the snapshot only at an access, not during a core reset. Neither has a reset value, and the gate of the held words is not opened by the reset.
+     - ``test=reset_reg`` (both resets, the requester's words changing in the register reset, the core's release swept across its first edge)
+   * - F3
+     - A miss queue entry entered at the edge at which its line's last fill beat was accepted was marked filled at the next edge, at which it also offered its request, and asked for the line again, since the mark took precedence over setting the sent flag (an unrequested fill, and a load of its line that misses at beat 3's edge). Longer traffic gave up to 21 requests of one line in 1,400 cycles.
+     - high
+     - An entry is marked sent at every edge at which its request is offered, whatever else happens to it at that edge, so each entry asks for its line once.
+     - ``test=misses`` (the load's writeback swept from six edges before to two edges after the last beat, requests counted for each entry)

@@ -249,11 +249,12 @@ release-3's bank and top-64's top, so these figures stand for release 1.0.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port side.
 Both are active low, asserted asynchronously and released through a
-two-stage synchronizer in their own domain. Every other register resets
-synchronously. The pins need no timing to their clocks beyond a delay of
-at most 1.25 ns to their synchronizers, and no removal or hold check
-applies. With ``scan_mode`` high the synchronized resets follow the pins
-directly.
+two-stage synchronizer in their own domain. ``rst_n`` also goes through a
+third synchronizer in the ``reg_clk`` domain, through which the register side
+sees the core reset. Every other register resets synchronously. The pins need
+no timing to their clocks beyond a delay of at most 1.25 ns to their
+synchronizers, and no removal or hold check applies. With ``scan_mode`` high
+the synchronized resets follow the pins directly.
 
 The minimum lengths are given in the following table (Ossipee L1D
 specification, section 7.2).
@@ -277,17 +278,22 @@ Reset          Effect
 ============== ===============================================================
 core alone     Every core register is reset, the cache and DTLB are empty
                afterwards, and ``CTRL`` returns to 0x1F with the counters
-               at 0. A register transfer in flight completes after the
-               reset ends.
+               at 0. A register transfer in flight is acknowledged after
+               the reset ends, at the third rising edge of ``reg_clk``
+               after ``rst_n`` rises at the earliest, and its write or read
+               is carried out after the reset.
 register alone Only the register side is reset. ``CTRL`` and the counters
                keep their values, and a transfer in flight is abandoned, so
                a write may or may not have taken effect.
 ============== ===============================================================
 
-While ``rst_n`` is low, ``fill_ready`` and ``tlbfill_ready`` are low, and
-``miss_valid``, ``tlbreq_valid`` and every ``wbN_valid`` are low. While
-``reg_rst_n`` is low, ``reg_ack`` is low. After a core reset, fill beats
-are accepted and dropped until a beat 0 arrives.
+From the first rising edge of ``clk`` after ``rst_n`` falls until the third
+rising edge after it rises, loads are ignored and produce no writeback, and
+``fill_ready`` and ``tlbfill_ready`` are low. ``miss_valid``,
+``tlbreq_valid`` and every ``wbN_valid`` are low over the same span from the
+second edge. From the first rising edge of ``reg_clk`` after ``reg_rst_n``
+falls, ``reg_ack`` is low. After a core reset, fill beats are accepted and
+dropped until a beat 0 arrives.
 
 The L2 and the L2 TLB must cancel every request of the core that they have
 accepted, and every answer not yet delivered, while ``rst_n`` is asserted.

@@ -75,9 +75,13 @@ The data is the load's bytes, little-endian, zero- or sign-extended to 64
 bits.
 
 The core must keep the ages of the loads in flight unique, and the four loads
-issued at one edge within 128 of each other. It issues a replayed load again
+issued at one edge within 127 of each other. It issues a replayed load again
 at most 12 edges after its writeback. A missed load is issued again at any
 later time, and hits once its line has been filled.
+
+The core issues no load on a port that ``CTRL`` disables. A load that replays
+for its disabled port keeps writing back with its age, so as retrain owner it
+would never time out and would block every other retrain.
 
 3. Fill and miss
 ================
@@ -117,25 +121,27 @@ cover.
 A transfer is a four-phase handshake on ``reg_clk``. The requester raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
 holds them until ``reg_ack`` is high. It then lowers ``reg_req``, and the
-block lowers ``reg_ack``. ``reg_rdata`` holds the read value while
-``reg_ack`` is high and is 0 otherwise. The block acknowledges within 8
-``reg_clk`` cycles when the core domain is out of reset.
+block lowers ``reg_ack``. While ``reg_ack`` is high, ``reg_rdata`` holds the
+read value, or 0 for a write, and it is 0 otherwise. The block acknowledges
+within 8 ``reg_clk`` cycles when the core domain is out of reset.
+``reg_req`` is low while ``reg_rst_n`` is low.
 
 4.2 Register map
 ----------------
 
 The registers are the following. Other numbers read 0 and ignore writes.
 
-====== =============== ===== ======== ==========================================
-Number Name            Bits  Reset    Meaning
-====== =============== ===== ======== ==========================================
-0      ``CTRL``        [3:0] 0xF      port enables, bit N for port N
-                       [4]   1        bank clock gating, 0 holds clk_en high
-1      ``CONFLICTS``   32    0        loads replayed for a lost bank or fifth
-                                      lookup, wraps; a write clears it
-2      ``MISPREDICTS`` 32    0        loads replayed for a mispredict, wraps;
-                                      a write clears it
-====== =============== ===== ======== ==========================================
+====== =============== ====== ======== =========================================
+Number Name            Bits   Reset    Meaning
+====== =============== ====== ======== =========================================
+0      ``CTRL``        [3:0]  0xF      port enables, bit N for port N
+                       [4]    1        bank clock gating, 0 holds clk_en high
+                       [31:5] 0        read 0, writes ignored
+1      ``CONFLICTS``   32     0        loads replayed for a lost bank or fifth
+                                       lookup, wraps; a write clears it
+2      ``MISPREDICTS`` 32     0        loads replayed for a mispredict, wraps;
+                                       a write clears it
+====== =============== ====== ======== =========================================
 
 The counters count loads at their writeback edge, up to 4 an edge. A read
 returns a snapshot taken in the core domain when the transfer arrives there.
@@ -144,16 +150,22 @@ returns a snapshot taken in the core domain when the transfer arrives there.
 =========
 
 The minimum lengths are 4 cycles of ``clk`` for ``rst_n`` and 4 cycles of
-``reg_clk`` for ``reg_rst_n``. While ``rst_n`` is low, and until the third
-rising edge of ``clk`` after it rises, loads are ignored and produce no
-writeback, ``fill_ready`` and ``tlbfill_ready`` are low, and ``miss_valid``,
-``tlbreq_valid`` and every ``wbN_valid`` are low. A load presented at the
-fourth rising edge after ``rst_n`` rises is accepted. Fill beats accepted
-after a core reset are dropped until a beat 0 arrives.
+``reg_clk`` for ``reg_rst_n``. From the first rising edge of ``clk`` after
+``rst_n`` falls until the third rising edge after it rises, loads are ignored
+and produce no writeback, and ``fill_ready`` and ``tlbfill_ready`` are low.
+``miss_valid``, ``tlbreq_valid`` and every ``wbN_valid`` are low over the
+same span from the second edge. A load presented at the fourth rising edge
+after ``rst_n`` rises is accepted. Fill beats accepted after a core reset are
+dropped until a beat 0 arrives.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low. A transfer that is in flight
-when the core reset is asserted completes after the core reset ends. A
-transfer that is in flight when the register reset is asserted is abandoned.
+From the first rising edge of ``reg_clk`` after ``reg_rst_n`` falls,
+``reg_ack`` is low. A transfer that is in flight when the register reset is
+asserted is abandoned, and a write may or may not have taken effect.
+
+A transfer that is in flight when the core reset is asserted is acknowledged
+only after the core reset ends, at the third rising edge of ``reg_clk`` after
+``rst_n`` rises at the earliest. Its write takes effect, and its read returns
+a value taken, after the core reset.
 
 6. Meeting requests
 ===================
@@ -181,8 +193,9 @@ reads that set in B1 after it             edge or later and sees the new
                                           bank in the cycle before
 load reading a line whose fill is under   the load misses from beat 0 on, and
 way                                       merges with the entry
-load missing on a line whose entry is     replay, nothing entered
-marked filled
+load missing on a line whose entry is     replay, its line enters nothing,
+marked filled                             and the load's other new line is
+                                          still entered
 two loads missing on one line, one edge   cannot occur, because both need the
                                           line's bank, which grants one
 more than two new lines, one edge         the first two in port order are
@@ -204,9 +217,9 @@ two loads missing the DTLB, slot free     the older takes the slot
 DTLB miss while the slot is busy          the oldest refused page is requested
                                           when the slot frees
 faulting refill                           ends the miss, installs nothing
-``CTRL`` write and loads in flight        loads issued between ``reg_req``
-                                          rising and ``reg_ack`` rising see
-                                          either value, later loads the new one
+register write and loads in flight        the write takes effect at one edge
+                                          between ``reg_req`` rising and
+                                          ``reg_ack`` rising
 counter read and increment, one edge      the snapshot holds the value before
                                           the increment
 counter write and increment, one edge     the counter is 0 afterwards

@@ -258,7 +258,8 @@ and ways 6 and 7, and bits 3 to 6 between the two ways of each pair (0 picks
 the lower way). The victim follows the bits from the root. An access to way w
 sets the three bits on its path to point away from w. Hits update the tree at
 the B3 edge and a fill's last beat at its B2 edge. When both update one set at
-the same edge, the fill's update is kept. Reset clears every bit.
+the same edge, the fill's update is kept and the hit's is dropped whole.
+Reset clears every bit.
 
 5.7 Clock and reset in the bank
 -------------------------------
@@ -298,7 +299,8 @@ Order Condition                                    Outcome
 ===== ============================================ ===========================
 
 A miss whose line matches a miss queue entry that is marked filled is a
-replay and enters nothing (row 6).
+replay (row 6). Its line enters nothing, and the load's other new line is
+still entered.
 
 6.2 Address generation and splits
 ---------------------------------
@@ -314,9 +316,9 @@ when it also has VA[5:4] = 3, and a page when it also has VA[11:6] = 63.
   offset 0. The halves go to banks b and b + 1 (mod 8), and both must be
   granted in the same cycle, or the whole load is lost.
 * A load that crosses a page also needs the next page's translation, from a
-  fifth DTLB lookup that the four ports share. In A the oldest such load is
-  picked and its page + 1 registered. Every other page-crossing load of that
-  cycle has lost the fifth lookup.
+  fifth DTLB lookup that the four ports share. In A the oldest such load on
+  an enabled port is picked and its page + 1 registered. Every other
+  page-crossing load of that cycle has lost the fifth lookup.
 
 6.3 Arbitration
 ---------------
@@ -346,8 +348,9 @@ writes nothing.
 
 One DTLB miss is outstanding at a time. A load at T whose outcome is a DTLB
 miss asks for its missing page (the first page when both miss). When the slot
-is free, the oldest such load takes it, and ``tlbreq_valid`` rises at the next
-edge with that page. The slot stays busy until the refill is written.
+is free, the oldest such load takes it, and ``tlbreq_valid`` is high from the
+T edge of that load, with its page. The slot stays busy until the refill is
+written.
 
 Of the loads that miss in a cycle in which the slot is free, the oldest takes
 it and the others are not recorded. They ask again when they replay.
@@ -355,9 +358,9 @@ it and the others are not recorded. They ask again when they replay.
 While the slot is busy, the block records the oldest refused load's page and
 age. A load is refused when its missing page differs from the slot's page, and
 it replaces the record when it is older than the recorded age. When the slot
-frees, the recorded page is requested before any new miss, and the record is
-cleared. A younger load whose page faults can therefore no longer keep the
-slot from an older load on a mapped page.
+frees at R + 1, ``tlbreq_valid`` rises at that edge with the recorded page,
+and the record is cleared. A younger load whose page faults can therefore no
+longer keep the slot from an older load on a mapped page.
 
 The loads that lost the free slot to an older miss are covered only because
 the L2 TLB answers later than the longest replay loop (Ossipee L1D interface,
@@ -373,9 +376,9 @@ replaying until the core removes it.
 The owner is a valid bit and an age. At each W edge, of the loads whose
 outcome is a mispredict, the oldest becomes the owner when there is no owner
 or when it is older than the owner. The owner is cleared when a load with its
-age writes back a hit or a miss, or after 32 edges at which no load with its
-age writes back. An owner that is cleared at the same edge at which a younger
-load mispredicts is not replaced by that load.
+age writes back a hit or a miss, or at the 32nd consecutive edge at which no
+load with its age writes back. An owner that is cleared at the same edge at
+which a younger load mispredicts is not replaced by that load.
 
 The owner is read in stage T. Every request launched while the owner is valid
 carries ``req_owned`` = 1, and every request launched for a load whose age
@@ -393,19 +396,28 @@ edge are never equal, because a line lies in one bank and each bank grants one
 request a cycle. A load whose missing line is neither found nor entered is a
 replay.
 
-Each entry asks for its line once on the miss port. The order in which waiting
-entries are sent is free. The fill's last beat marks its entry filled one edge
-after the beat is accepted, and the entry is freed four edges later. Loads
-that read the old tags in B1 write back while the entry is still present, so a
-hot line is requested exactly once for each fill.
+Each entry asks for its line once on the miss port. It is marked sent at the
+edge at which its request is offered, whatever else happens to the entry at
+that edge. The order in which waiting entries are sent is free.
+
+The fill's last beat marks its entry filled one edge after the beat is
+accepted, and the entry is freed four edges later. Loads that read the old
+tags in B1 write back while the entry is still present, so a hot line is
+requested exactly once for each fill.
+
+A later fill's last beat marks the entry again, and the four edges count from
+the latest mark. An entry entered at the marking edge is not marked, and asks
+for its line. An entry still asks once after a fill has marked it, also at the
+edge at which it is freed. An entry freed at an edge takes no new line at
+that edge.
 
 6.8 Fill input
 --------------
 
 ``fill_ready`` is high whenever the core domain is out of reset. Every beat is
-accepted and takes its bank. After a core reset, beats are accepted and
-dropped until a beat 0 arrives, so a line cut by the reset is lost rather than
-completed over an older line.
+accepted, and every beat that is written takes its bank. After a core reset,
+beats are accepted and dropped until a beat 0 arrives, so a line cut by the
+reset is lost rather than completed over an older line.
 
 7. Clocks, resets, modes and test
 =================================
@@ -428,17 +440,28 @@ acknowledge level and a read snapshot pass back. Each level goes through a
 two-flop ``l1d_sync``. The held words are qualified by the synchronized level
 and are stable while it is high.
 
+The held words (``hold_write``, ``hold_addr`` and ``hold_wdata``) are loaded
+only when the register side captures a transfer, and the snapshot only at the
+core side's access. Neither has a reset value.
+
+``reg_clk`` runs during the register reset. After it, ``reg_clk`` may stop,
+and the core domain goes on with ``CTRL`` and the counters as they stand.
+
 7.2 Resets
 ----------
 
 ``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
-released through ``l1d_reset_sync`` in their own domain, two stages each. All
-other registers reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The top registers the synchronized core reset once
-(``rst_q``), which drives the top's registers, and registers it again for
-each bank's ``rst`` port. The bank registers it a third time. Each functional
-clock gate's enable is ORed with the registered reset of its level, so gated
-registers see the reset.
+released through ``l1d_reset_sync`` in their own domain, two stages each. A
+third ``l1d_reset_sync`` (``u_core_reset_reg_sync``) takes ``rst_n`` into the
+``reg_clk`` domain for the register side. All other registers reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The top
+registers the synchronized core reset once (``rst_q``), which drives the
+top's registers, and registers it again for each bank's ``rst`` port. The
+bank registers it a third time. Each functional clock gate's enable is ORed
+with the registered reset of its level, so gated registers see the reset.
+The exception is the gate of the held words, which opens only at a capture.
+The snapshot shares the gate of ``CTRL`` but is not loaded while ``rst_q`` is
+high.
 
 The core reset's minimum length is 4 cycles of ``clk``. Assertion reaches
 ``rst_q`` at the first edge, the top's gated registers at the second, the
@@ -453,7 +476,22 @@ side drops its request level at the first edge. The core side sees it low
 within 3 core cycles and drops its acknowledge, which the register side sees
 two ``reg_clk`` edges later through its own synchronizer. The synchronizer
 flops are not reset, so after 4 cycles the register side holds the true
-acknowledge level, and a new transfer cannot take an old acknowledge.
+acknowledge level, and a new transfer cannot take an old acknowledge. No
+transfer is captured during the register reset, so the held words keep their
+values while the core side can still act on them, for two core edges after
+the request level falls.
+
+The register side sees the core reset through ``u_core_reset_reg_sync``,
+asserted at once and released at the second ``reg_clk`` edge after ``rst_n``
+rises. It takes the synchronized acknowledge only while that signal shows the
+core out of reset. A core reset clears the core side's acknowledge level and
+undoes its access (a write to ``CTRL`` or a counter clear), so an acknowledge
+level that reached the register side before the reset is not taken. The
+request level stays high, and the core side carries the access out again
+once the reset ends. A transfer in flight when the core reset is asserted is
+therefore acknowledged at the third ``reg_clk`` edge after ``rst_n`` rises at
+the earliest. Its write takes effect, and its read returns a value taken,
+after the reset.
 
 A reset of one domain alone does the following.
 
@@ -466,12 +504,12 @@ core alone      Every core-domain register is reset: pipeline, tag and
                 The cache is empty afterwards. A register transfer in flight
                 waits, and is carried out once the reset ends.
 register alone  Only the register side is reset. ``CTRL`` and the counters
-                keep their values. A transfer in flight is abandoned: a write
-                may or may not have taken effect.
+                keep their values. A transfer in flight is abandoned, and a
+                write may or may not have taken effect.
 =============== ===============================================================
 
-While a domain is in reset, every ready and acknowledge that it drives is low
-and every valid it drives is low.
+From the first edge of its clock after its reset is asserted, every ready and
+acknowledge that a domain drives is low, and from the second every valid.
 
 7.3 Modes
 ---------
@@ -542,6 +580,8 @@ bank's skew.
 
 The RTL is frozen as of the change that adds ``req_owned`` (section 5.4).
 Later RTL changes need a reason from a report, a review or a failing test.
+Rows F1 to F3 of the design review are such changes. They lie in the top's
+RTL, so the bank's netlist is unchanged.
 The outlines below follow from the frozen RTL's synthesis and are kept from
 here on.
 
