@@ -1,6 +1,6 @@
 --- a/tb/l1d_ref.sv
 +++ b/tb/l1d_ref.sv
-@@ -271,8 +271,9 @@
+@@ -276,8 +276,9 @@
          return {va[47:6] + 42'd1, 6'd0};
      endfunction
  
@@ -78,7 +78,7 @@
                  chosen             = age;
              end else begin
                  if (load_state[chosen] == REPLAY && next_edge - load_wb_at[chosen] > 12)
-@@ -1302,9 +1314,11 @@
+@@ -1316,9 +1328,11 @@
      // Pages used by the tests
      // ======================================================================
  
@@ -92,7 +92,7 @@
      localparam logic [35:0] PAGE_SYN   = 36'h0_0000_5123;
      localparam logic [35:0] PAGE_PLAIN = 36'h0_0001_0100;
      localparam logic [35:0] PAGE_FAULT = 36'hE_0000_0010;
-@@ -1584,6 +1598,118 @@
+@@ -1598,6 +1612,118 @@
              tick(1);
          end
          drain(8000);
@@ -211,7 +211,7 @@
      endtask
  
      // ======================================================================
-@@ -1703,7 +1829,7 @@
+@@ -1718,7 +1844,7 @@
      function automatic logic [47:0] victim_va(input int page, input int set, input int bank);
          logic [35:0] vpn;
          vpn = PAGE_VICTIM + 36'(page % 12);
@@ -220,7 +220,7 @@
          return va_of(vpn, set * 8 + bank, 0);
      endfunction
  
-@@ -2379,7 +2505,7 @@
+@@ -2571,7 +2697,7 @@
          // k + 1 through the hash of home k.
          for (int k = 0; k < 8; k++) begin
              logic [35:0] crossed;
@@ -229,7 +229,7 @@
              map_page(crossed, page_ppn(homes[(k + 1) % 8]));
              for (int pass = 0; pass < 3; pass++) begin
                  logic [35:0] page;
-@@ -2403,7 +2529,8 @@
+@@ -2595,7 +2721,8 @@
                  logic [35:0] twin;
                  int line;
                  line = 8 * ((bank + delay) % 8) + bank;
@@ -239,7 +239,7 @@
                  push(0, va_of(homes[bank], line, 0), 3, 1'b0);
                  drain(2000);
                  tick(20);
-@@ -2488,6 +2615,13 @@
+@@ -2680,6 +2807,13 @@
          int window;
          real rate;
  
@@ -251,9 +251,9 @@
 +                                    PAGE_WORK + 36'(second), u_ref.hash_of(14'(PAGE_WORK + 36'(first)))));
 +
          // warm the working set, one load per line
-         workload_vpn   = PAGE_WORK;
+         if (!$value$plusargs("workload_vpn=%h", workload_vpn)) workload_vpn = PAGE_WORK;
          miss_ready_pct = 100;
-@@ -2610,6 +2744,7 @@
+@@ -2802,6 +2936,7 @@
              "ports":      test_ports();
              "splits":     test_splits();
              "predict":    test_predict();

@@ -216,12 +216,17 @@ module l1d_ref #(
     logic         entry_filled [8];
     longint       entry_free_at [8];
     longint       entry_made_at [8];
+    int           entry_asks [8];
     logic         mark_valid;
     logic [33:0]  mark_line;
     int           miss_starve;
     logic         offer_valid;
     logic [33:0]  offer_line;
     logic [13:0]  offer_vtag;
+
+    // entries entered and most requests by one entry, by line, over the run
+    int           line_entries [logic [33:0]];
+    int           line_most_asks [logic [33:0]];
 
     // retrain owner
     logic         owner_valid;
@@ -855,6 +860,9 @@ module l1d_ref #(
                                     entry_sent[i]    = 1'b0;
                                     entry_filled[i]  = 1'b0;
                                     entry_made_at[i] = edge_count;
+                                    entry_asks[i]    = 0;
+                                    line_entries[lines[h]] = line_entries.exists(lines[h]) ?
+                                                             line_entries[lines[h]] + 1 : 1;
                                     new_lines++;
                                 end
                         end
@@ -1001,7 +1009,18 @@ module l1d_ref #(
                 end
             end
 
+            // Each entry asks for its line once
             if (dut_miss_valid && miss_ready) begin
+                for (int i = 0; i < 8; i++)
+                    if (entry_valid[i] && entry_line[i] == dut_miss_line) begin
+                        entry_asks[i]++;
+                        if (!line_most_asks.exists(dut_miss_line) ||
+                            line_most_asks[dut_miss_line] < entry_asks[i])
+                            line_most_asks[dut_miss_line] = entry_asks[i];
+                        if (CHECK && entry_asks[i] == 2)
+                            fail($sformatf("miss queue entry of line %h, entered at edge %0d, asked for it twice",
+                                 dut_miss_line, entry_made_at[i]));
+                    end
                 for (int i = 0; i < 8; i++)
                     if (entry_valid[i] && !entry_sent[i] && entry_line[i] == dut_miss_line) entry_sent[i] = 1'b1;
                 offer_valid = 1'b0;
@@ -1077,6 +1096,14 @@ module l1d_ref #(
         for (int i = 0; i < 8; i++)
             if (entry_valid[i] && entry_line[i] == line) return 1'b1;
         return 1'b0;
+    endfunction
+
+    function automatic int entries_made(input logic [33:0] line);
+        return line_entries.exists(line) ? line_entries[line] : 0;
+    endfunction
+
+    function automatic int most_asks(input logic [33:0] line);
+        return line_most_asks.exists(line) ? line_most_asks[line] : 0;
     endfunction
 
     function automatic int queue_used();

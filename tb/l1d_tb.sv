@@ -682,6 +682,7 @@ module l1d_tb;
     l2_job_t cut_job;
     int      cut_beat;
     int      beats_done;
+    longint  prefetch_end;
 
     initial begin
         fill_active    = 1'b0;
@@ -696,6 +697,7 @@ module l1d_tb;
         keep_cut_line  = 1'b0;
         cut_pending    = 1'b0;
         beats_done     = 0;
+        prefetch_end   = -1;
         fill_valid     = 1'b0;
         fill_line      = '0;
         fill_vtag      = '0;
@@ -782,6 +784,7 @@ module l1d_tb;
                     if (fill_next_beat == 4) begin
                         fill_active = 1'b0;
                         fills_done++;
+                        if (!fill_job.solicited) prefetch_end = next_edge;
                         if (!fill_job.solicited && blocked_line == fill_job.line)
                             blocked_until = next_edge + 12;
                     end
@@ -923,6 +926,7 @@ module l1d_tb;
     logic        ctrl_unsure;
     logic        ctrl_window;
     longint      ctrl_settle_at;
+    longint      ctrl_late_end;
 
     // counters as bounds, since transfers land at an unknown core edge
     longint      count_low [2];
@@ -942,6 +946,7 @@ module l1d_tb;
         ctrl_unsure    = 1'b0;
         ctrl_window    = 1'b0;
         ctrl_settle_at = 0;
+        ctrl_late_end  = 0;
         read_window    = 1'b0;
         for (int k = 0; k < 2; k++) begin
             count_low[k]    = 0;
@@ -958,8 +963,11 @@ module l1d_tb;
         longint total [2];
         total[0] = model_conflicts;
         total[1] = model_mispredicts;
+
+        // An abandoned CTRL write can still land for a few core cycles after
+        // the register reset, also once a core reset has ended
         if (!rst_n) begin
-            if (!ctrl_window) begin
+            if (!ctrl_window && cycle >= ctrl_late_end) begin
                 ctrl_value  = 5'h1F;
                 ctrl_unsure = 1'b0;
             end else begin
@@ -1033,6 +1041,9 @@ module l1d_tb;
     logic        last_reg_ack;
     longint      reg_transfers;
 
+    // write flag that the requester drives in its own reset
+    logic        reg_reset_write;
+
     initial begin
         reg_state          = R_IDLE;
         reg_cmd_valid      = 1'b0;
@@ -1048,6 +1059,7 @@ module l1d_tb;
         reg_phase          = 0;
         last_reg_ack       = 1'b0;
         reg_transfers      = 0;
+        reg_reset_write    = 1'b0;
     end
 
     task automatic open_windows();
@@ -1088,6 +1100,8 @@ module l1d_tb;
                     ctrl_value     = ctrl_other;
                     ctrl_unsure    = 1'b0;
                     ctrl_settle_at = cycle + 3;
+                end else begin
+                    ctrl_late_end = cycle + 8;
                 end
             end else if (reg_cmd_addr == 4'd1 || reg_cmd_addr == 4'd2) begin
                 clear_window[reg_cmd_addr - 1] = 1'b0;
@@ -1134,7 +1148,7 @@ module l1d_tb;
             end
             reg_state = R_IDLE;
             reg_req   = 1'b0;
-            reg_write = 1'b0;
+            reg_write = reg_reset_write;
             reg_addr  = '0;
             reg_wdata = '0;
         end else begin
@@ -1695,6 +1709,7 @@ module l1d_tb;
 
         steer_victims();
         fill_over_held();
+        entry_at_last_beat();
     endtask
 
     // Victim pages 0 to 11, and 12 to 23 as their hash twins
@@ -1802,6 +1817,69 @@ module l1d_tb;
         miss_ready_pct = 70;
         l2_latency_min = 4;
         l2_latency_max = 30;
+    endtask
+
+    // An unsolicited fill of line X, whose beat 3 is accepted at edge F3,
+    // and one load of X that misses and writes back at W, from F3 - 6 to
+    // F3 + 2, so that a new entry for X is entered at W. X is absent, or
+    // held until beat 0 clears it. Every entry must ask for X once. Beats 0
+    // to 2 come at F3 - 17, F3 - 14 and F3 - 13, so no beat takes the bank
+    // in the load's T cycle.
+    task automatic entry_at_last_beat();
+        miss_ready_pct = 100;
+        fill_gap_pct   = 0;
+        first_beat_gap = 2;
+        last_beat_gap  = 12;
+        l2_latency_min = 4;
+        l2_latency_max = 4;
+        // The load issues again once the fill of its own request is over
+        miss_wait_min  = 80;
+        miss_wait_max  = 80;
+        for (int held = 0; held < 2; held++)
+            for (int offset = -6; offset <= 2; offset++) begin
+                string       kind;
+                logic [35:0] page;
+                logic [47:0] va;
+                logic [33:0] line;
+                logic [7:0]  age;
+                int          entries;
+                int          asked;
+
+                kind = held ? "X held" : "X absent";
+                page = PAGE_PLAIN + 36'(8 + held);
+                va   = va_of(page, 6 + offset, 0);
+                line = line_of(va);
+                warm(page, held ? 6 + offset : 38 + offset, 1);
+                entries = u_ref.entries_made(line);
+                asked   = miss_requests.exists(line) ? miss_requests[line] : 0;
+
+                // beat 0 at the next edge and F3 17 edges later
+                prefetch(va);
+                blocked_until = -1;
+                tick(11 + offset);
+                age = next_age;
+                push(0, va, 3, 1'b0);
+                tick(14);
+                if (load_state[age] != MISSED || load_wb_at[age] != load_born[age] + 6 ||
+                    load_wb_at[age] - prefetch_end != offset)
+                    error($sformatf("misses, last beat, %s, W - F3 = %0d: the load did not miss at W",
+                                    kind, offset));
+                drain(4000);
+
+                entries = u_ref.entries_made(line) - entries;
+                asked   = (miss_requests.exists(line) ? miss_requests[line] : 0) - asked;
+                if (u_ref.most_asks(line) > 1 || asked != entries)
+                    error($sformatf("misses, last beat, %s, W - F3 = %0d: line %h asked %0d times by %0d entries, up to %0d times by one",
+                                    kind, offset, line, asked, entries, u_ref.most_asks(line)));
+            end
+        first_beat_gap = 0;
+        last_beat_gap  = 0;
+        fill_gap_pct   = 20;
+        miss_ready_pct = 70;
+        l2_latency_min = 4;
+        l2_latency_max = 30;
+        miss_wait_min  = 12;
+        miss_wait_max  = 40;
     endtask
 
     // ======================================================================
@@ -2025,6 +2103,62 @@ module l1d_tb;
         push(0, va_of(PAGE_PLAIN, 0, 0), 3, 1'b0);
     endtask
 
+    // Clock edges fall on multiples of 5 ps. A reset pin moved off that grid
+    // never changes at a clock edge, where the reference model and the reset
+    // synchronizer could take it at different edges.
+    function automatic longint off_edges(input longint ps);
+        return ps % 5 == 0 ? ps + 1 : ps;
+    endfunction
+
+    // A CTRL write of 0x00, or a read of CTRL set to 0x15, with a core reset
+    // of 12 reg_clk cycles falling at one of 48 offsets from 0 to 29 ns after
+    // reg_req rises. A transfer that the reset finds unacknowledged must
+    // wait for the reset to end and then be carried out.
+    task automatic reset_over_transfer(input logic write);
+        string kind;
+        string verb;
+        kind = write ? "CTRL write" : "CTRL read";
+        verb = write ? "reads" : "read returned";
+        for (int step = 0; step < 48; step++) begin
+            longint      offset_ps;
+            logic        acked;
+            logic        rose;
+            logic [31:0] value;
+            logic [31:0] expected;
+
+            if (!write) reg_write_wait(0, 32'h15);
+            reg_start(write, 0, 32'h0);
+            @(posedge reg_req);
+            offset_ps = off_edges(longint'(step) * 29000 / 47);
+            #(offset_ps / 1000.0);
+            rst_n = 1'b0;
+            acked = reg_ack;
+            rose  = 1'b0;
+            repeat (96) begin
+                tick(1);
+                rose = rose | (reg_ack & ~acked);
+            end
+            rst_n = 1'b1;
+            reg_finish();
+            if (rose)
+                error($sformatf("reset_core, %s, reset %0.3f ns after reg_req: reg_ack rose in the core reset",
+                                kind, offset_ps / 1000.0));
+
+            // the reset value unless the transfer was acknowledged first
+            if (write) begin
+                reg_read_wait(0, value);
+                expected = acked ? 32'h1F : 32'h00;
+            end else begin
+                value    = reg_cmd_result;
+                expected = acked ? 32'h15 : 32'h1F;
+            end
+            if (value != expected)
+                error($sformatf("reset_core, %s, reset %0.3f ns after reg_req: CTRL %s 0x%02h, expected 0x%02h",
+                                kind, offset_ps / 1000.0, verb, value, expected));
+            if (write && value != 32'h1F) reg_write_wait(0, 32'h1F);
+        end
+    endtask
+
     task automatic test_reset_core();
         logic [31:0] value;
 
@@ -2115,6 +2249,10 @@ module l1d_tb;
         end
         reg_write_wait(0, 32'h1F);
 
+        // transfers in flight across a longer reset
+        reset_over_transfer(1'b1);
+        reset_over_transfer(1'b0);
+
         // CTRL returns to its reset value
         reg_write_wait(0, 32'h12);
         core_reset(4);
@@ -2134,6 +2272,56 @@ module l1d_tb;
     // ======================================================================
     // Test: reset_reg
     // ======================================================================
+
+    // A write that the register side takes while the core is in reset:
+    // CTRL = 0x15, or a clear of CONFLICTS. The register reset falls 5.2 ns
+    // before the next reg_clk edge r1, and in its own reset the requester
+    // drives a write of 0 to CTRL. The core's first edge out of reset, the
+    // fourth after rst_n rises, moves in quarter core cycles from about
+    // three cycles before r1 to three after it.
+    task automatic both_resets_over_write(input logic clear);
+        string kind;
+        kind = clear ? "CONFLICTS clear" : "CTRL write";
+        for (int step = 0; step <= 20; step++) begin
+            longint      now_ps;
+            longint      edge_ps;
+            longint      rise_ps;
+            logic [31:0] value;
+
+            rst_n = 1'b0;
+            tick(4);
+            reg_start(1'b1, clear ? 1 : 0, clear ? 32'h0 : 32'h15);
+            @(posedge reg_req);
+            @(posedge reg_clk);
+
+            now_ps  = longint'($realtime * 1000.0);
+            edge_ps = now_ps + longint'(2000.0 * reg_half_ns);
+            rise_ps = off_edges(edge_ps - longint'(6000.0 * period_ns) + longint'(step * 250.0 * period_ns));
+            reg_reset_write = 1'b1;
+            fork
+                begin
+                    #((edge_ps - 5200 - now_ps) / 1000.0);
+                    reg_rst_n = 1'b0;
+                end
+                begin
+                    #((rise_ps - now_ps) / 1000.0);
+                    rst_n = 1'b1;
+                end
+            join
+            repeat (5) @(posedge reg_clk);
+            #(reg_half_ns * 0.5);
+            reg_rst_n       = 1'b1;
+            reg_reset_write = 1'b0;
+            reg_cmd_valid   = 1'b0;
+
+            // the reset value, or the abandoned write's
+            reg_read_wait(0, value);
+            if (value != 32'h1F && (clear || value != 32'h15))
+                error($sformatf("reset_reg, %s, rst_n rising %0.3f ns from r1: CTRL 0x%02h after both resets",
+                                kind, (rise_ps - edge_ps) / 1000.0, value));
+            if (value != 32'h1F) reg_write_wait(0, 32'h1F);
+        end
+    endtask
 
     task automatic test_reset_reg();
         logic [31:0] value;
@@ -2189,6 +2377,10 @@ module l1d_tb;
         reg_read_wait(0, value);
         if (value != 32'h1F) error($sformatf("CTRL %h read right after core reset", value));
         reg_write_wait(0, 32'h1F);
+
+        // both resets over a write taken in the core reset
+        both_resets_over_write(1'b0);
+        both_resets_over_write(1'b1);
     endtask
 
     // ======================================================================
@@ -2489,14 +2681,14 @@ module l1d_tb;
         real rate;
 
         // warm the working set, one load per line
-        workload_vpn   = PAGE_WORK;
+        if (!$value$plusargs("workload_vpn=%h", workload_vpn)) workload_vpn = PAGE_WORK;
         miss_ready_pct = 100;
         fill_gap_pct   = 0;
         l2_latency_min = 2;
         l2_latency_max = 6;
         for (int page = 0; page < 8; page++)
             for (int line = 0; line < 64; line++)
-                push(line % 4, va_of(PAGE_WORK + 36'(page), line, 0), 3, 1'b0);
+                push(line % 4, va_of(workload_vpn + 36'(page), line, 0), 3, 1'b0);
         drain(20000);
 
         // sustained aligned loads on every port every cycle
