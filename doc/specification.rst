@@ -659,13 +659,19 @@ workload run prints ``FIGURE loads_per_cycle``, ``FIGURE load_to_use_cycles``
 and its replays by cause. The sustained workload issues an aligned 8-byte load
 on every port every cycle to random lines of a warm working set of 8
 contiguous pages, replays first. With random banks the ceiling is
-8(1 - (7/8)^4) = 3.31 loads a cycle. The working set starts on an 8-page
-boundary. Its pages then differ only in VA[14:12], which enter hash bits
-[2:0] directly, so they have distinct hashes in every set under both the
-frozen hash and the hash of section 11, and the working set causes no
-mispredicts once warm. Contiguous pages that cross an 8-page boundary can
-collide (VPN 0x7FF and 0x800 under the frozen hash, 0x1F9 and 0x200 under
-the new one).
+8(1 - (7/8)^4) = 3.31 loads a cycle.
+
+The 3.0 loads a cycle of the requirements is met only for working sets whose
+pages have distinct hashes. A set predicts one line for each hash, so two
+lines of one set with one hash mispredict against each other, and the
+retrain hold and the retrain owner (sections 5.4 and 6.6) keep most of those
+loads replaying without a retrain. Contiguous pages that cross an 8-page
+boundary can collide (VPN 0x7FF and 0x800 under the frozen hash, 0x1F9 and
+0x200 under the hash of section 11), and one such pair among the 8 pages
+takes the workload far under 3.0. The bench's working set starts on an
+8-page boundary. Its pages then differ only in VA[14:12], which enter hash
+bits [2:0] directly, so they have distinct hashes in every set under both
+hashes, and the working set causes no mispredicts once warm.
 
 Two Murphi models check the protocols at the smallest colliding size: the
 miss and fill messages with core resets, and the bank pipeline cycle by cycle

@@ -32,3 +32,31 @@ bench-cases:
 	@mkdir -p $(BENCH_CASES)
 	$(call bench_expect,early_refill,+test=dtlb +tlb_latency_min=19 +tlb_latency_max=19,offered 19 cycles after its request was accepted)
 	@echo "bench-cases: PASS"
+
+# ---- sustained workload on colliding pages -------------------------
+
+# Eight contiguous pages with one pair that shares a prediction hash
+# (specification, section 10): the frozen hash at VPN 0x7F9, the late
+# change's at 0x33CF121FD. The rate falls far under 3.0 there, a listed
+# miss, so the runs report their figures and are not part of CI. Each
+# bench is built by a function run of its level's configuration.
+COLLIDE_RUNS ?= $(BUILD)/tb/collide
+
+.PHONY: workload-collide
+
+# $(call collide_run,CONFIG,NAME,VPN)
+define collide_run
+	@signoff run signoff/$(1).toml --only design,bench -j 2 --out $(COLLIDE_RUNS)/$(1) > $(COLLIDE_RUNS)/$(1).build.log 2>&1 || true
+	@[ -x $(COLLIDE_RUNS)/$(1)/bench/obj/bench ] || { echo "FAIL $(2): no bench binary, see $(COLLIDE_RUNS)/$(1).build.log"; exit 1; }
+	@$(COLLIDE_RUNS)/$(1)/bench/obj/bench +verilator+seed+1 +test=workload +period_ns=1.25 +workload_vpn=$(3) \
+	  > $(COLLIDE_RUNS)/$(2).log 2>&1 || true
+	@grep -q '^FIGURE loads_per_cycle' $(COLLIDE_RUNS)/$(2).log || { echo "FAIL $(2): no figure in $(COLLIDE_RUNS)/$(2).log"; exit 1; }
+	@echo "$(2), first page 0x$(3): `grep '^FIGURE loads_per_cycle' $(COLLIDE_RUNS)/$(2).log | cut -d' ' -f3` loads a cycle, `grep '^replays in window' $(COLLIDE_RUNS)/$(2).log`"
+endef
+
+workload-collide:
+	@rm -rf $(COLLIDE_RUNS)
+	@mkdir -p $(COLLIDE_RUNS)
+	$(call collide_run,l1d,frozen,7F9)
+	@$(MAKE) --no-print-directory eco-rtl eco-tb > $(COLLIDE_RUNS)/eco.log 2>&1 || { echo "FAIL eco: patches, see $(COLLIDE_RUNS)/eco.log"; exit 1; }
+	$(call collide_run,l1d_eco,late_change,33CF121FD)
