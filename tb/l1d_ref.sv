@@ -1052,9 +1052,13 @@ module l1d_ref #(
             // miss queue: filled marking and freeing
             for (int i = 0; i < 8; i++)
                 if (entry_valid[i] && entry_filled[i] && entry_free_at[i] == edge_count) entry_valid[i] = 1'b0;
+
+            // An entry that stage_w entered at this edge is left unmarked and still asks for
+            // its line. A filled entry is marked again and its four edges start over, but a
+            // mark at its freeing edge finds it already freed.
             if (mark_valid)
                 for (int i = 0; i < 8; i++)
-                    if (entry_valid[i] && !entry_filled[i] && entry_line[i] == mark_line) begin
+                    if (entry_valid[i] && entry_made_at[i] != edge_count && entry_line[i] == mark_line) begin
                         entry_filled[i]  = 1'b1;
                         entry_free_at[i] = edge_count + 4;
                     end
