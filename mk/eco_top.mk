@@ -85,3 +85,26 @@ $(ECO_TOP_DIR)/views/$(TOP).gds: $(ECO_TOP_DIR)/6_final.gds
 	cp $< $@
 
 eco-views-$(TOP): $(ECO_TOP_VIEWS) $(ECO_TOP_DIR)/views/$(TOP).gds
+
+# ---- the change's top layout against the frozen top ----------------
+
+# signoff's frozen check refuses a final layout that equals its start
+# ("frozen.start is the final layout itself"), which is what the late
+# change gives at the top when it needs no edit there (signoff/pending).
+# This comparison stands in then, and passes only on equal layouts.
+.PHONY: eco-top-frozen eco-top-frozen-cases
+
+eco-top-frozen:
+	@python3 scripts/eco_top_frozen.py $(BUILD)/$(TOP)/6_final.def $(ECO_TOP_DIR)/6_final.def
+
+# One cell moved by a site must fail the comparison
+eco-top-frozen-cases:
+	@mkdir -p $(BUILD)/eco/cases
+	@python3 -c "import re,sys; text=open(sys.argv[1]).read(); start=text.index('COMPONENTS '); \
+	  match=re.compile(r'\+ PLACED \( (\d+) ').search(text, start); \
+	  open(sys.argv[2],'w').write(text[:match.start(1)] + str(int(match.group(1)) + 54) + text[match.end(1):])" \
+	  $(BUILD)/$(TOP)/6_final.def $(BUILD)/eco/cases/moved_cell.def
+	@if python3 scripts/eco_top_frozen.py $(BUILD)/$(TOP)/6_final.def $(BUILD)/eco/cases/moved_cell.def \
+	    > $(BUILD)/eco/cases/moved_cell.log 2>&1; then \
+	  cat $(BUILD)/eco/cases/moved_cell.log; echo "eco-top-frozen-cases: FAIL, a moved cell was not caught"; exit 1; \
+	else grep -E '^cells_changed|FAIL' $(BUILD)/eco/cases/moved_cell.log; echo "eco-top-frozen-cases: PASS"; fi
