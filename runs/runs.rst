@@ -89,6 +89,16 @@ release-4    3209aba    top change   eco      +12.3   0        +9.2     n/a     
 top-dens-1   6477fae+   ``l1d``      drt      +1.8    0        -8.6     n/a      0     5,605.1
 top-dens-1   6477fae+   ``l1d``      eco      +30.6   0        +3.2     n/a      0     5,673.7
 bank-bal-1   4941fd4+   ``l1d_bank`` cts      +11.6   0        +10.0    n/a      n/a   2,403.7
+release-5    744616a    ``l1d_bank`` cts      +11.6   0        +10.0    n/a      n/a   2,403.7
+release-5    744616a    ``l1d_bank`` grt      +5.5    0        +7.6     0        n/a   2,410.0
+release-5    744616a    ``l1d_bank`` drt      +9.0    0        +5.8     n/a      0     2,410.0
+release-5    744616a    ``l1d_bank`` eco      +49.0   0        +5.8     n/a      0     2,410.0
+release-5    7d8dfad    bank change  eco      +54.6   0        +6.1     n/a      0     n/a
+release-5    7d8dfad    ``l1d``      cts      +15.5   0        +10.0    n/a      n/a   5,455.7
+release-5    7d8dfad    ``l1d``      grt      +40.6   0        +14.6    0        n/a   5,594.2
+release-5    7d8dfad    ``l1d``      drt      -0.0    -0.0     -9.1     n/a      0     5,594.2
+release-5    7d8dfad    ``l1d``      eco      +13.3   0        +7.6     n/a      0     5,657.0
+release-5    7d8dfad    top change   eco      +13.3   0        +7.6     n/a      0     5,657.0
 ============ ========== ============ ======== ======= ======== ======== ======== ===== ==========
 
 Run ``place-1`` is recorded in ``first_placement.rst``. Run ``place-2`` is the
@@ -170,3 +180,10 @@ detailed route and the ECO stage at 8 threads (section 14.3). Run bank-bal-1 is 
 tree stage of commit 4941fd4 with the tree builder's ``-balance_levels``
 (the ``+``) at 4 threads on release-4's placement, which wrote the same
 database as release-4 (section 14.2).
+
+Run release-5 is a ``make signoff`` of a clean clone with an empty build
+folder on a new machine of the same kind (``closure.rst``, section 15).
+Its bank stages were built at commit 744616a in the same clone, whose
+bank inputs equal commit 7d8dfad's, and every other stage and every
+sign-off run at 7d8dfad. The top is placed at a density of 0.45. Its bank
+rows repeat release-4's.
