@@ -94,8 +94,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 # rst_n and reg_rst_n are asserted asynchronously and released through
-# l1d_reset_sync in their own domains, and rst_n also through one on
-# reg_clk for the register side's view of the core reset. The zero input
+# l1d_reset_sync in their own domains, and each also through one in the
+# other domain for that side's view of the other's reset. The zero input
 # delay only gives each a clock, and the maximum delay below is their real
 # bound.
 set_input_delay {*}$core_side     0 [get_ports rst_n]
@@ -105,7 +105,7 @@ set_input_delay {*}$register_side 0 [get_ports reg_rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 # Core reset assertion is asynchronous, so no removal or hold check.
 set_false_path -hold -from [get_ports rst_n]
-# Register port reset distribution to its synchronizer, bounded to one core period.
+# Register port reset distribution to its two synchronizers, bounded to one core period.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports reg_rst_n]
 # Register port reset assertion is asynchronous, so no removal or hold check.
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -142,6 +142,17 @@ module l1d #(
         .rst       (reg_core_rst)
     );
 
+    // The register reset as the core side sees it: asserted at once,
+    // released two clk edges after reg_rst_n rises
+    wire core_reg_rst;
+
+    l1d_reset_sync u_reg_reset_core_sync (
+        .clk       (clk),
+        .rst_n     (reg_rst_n),
+        .scan_mode (scan_mode),
+        .rst       (core_reg_rst)
+    );
+
     assign fill_ready    = ~rst_q;
     assign tlbfill_ready = ~rst_q;
 
@@ -166,6 +177,7 @@ module l1d #(
         .reg_rdata  (reg_rdata),
         .clk        (clk),
         .rst_q      (rst_q),
+        .reg_rst_clk (core_reg_rst),
         .scan_en    (scan_en),
         .conflict   (conflict),
         .mispredict (mispredict),

@@ -15,6 +15,7 @@ module l1d_regs (
 
     input  wire        clk,
     input  wire        rst_q,
+    input  wire        reg_rst_clk,
     input  wire        scan_en,
     input  wire [3:0]  conflict,
     input  wire [3:0]  mispredict,
@@ -112,10 +113,21 @@ module l1d_regs (
         .data_out (request_seen)
     );
 
-    wire access = request_seen & ~ack_level;
+    // Nothing is taken from the register side while its reset lasts here.
+    // Its first reg_clk edge clears request_level, and that has passed the
+    // synchronizer long before this side's view of the reset ends, so a
+    // request level or held words from power-up are never taken for a
+    // transfer. The acknowledge level stays low over the same span.
+    reg reg_rst_q;
 
     always @(posedge clk) begin
-        if (rst_q)
+        reg_rst_q <= reg_rst_clk;
+    end
+
+    wire access = request_seen & ~ack_level & ~reg_rst_q;
+
+    always @(posedge clk) begin
+        if (rst_q | reg_rst_q)
             ack_level <= 1'b0;
         else
             ack_level <= request_seen;

@@ -57,13 +57,13 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.request_level", "u_regs.ack_level"]
-reason = "request and acknowledge levels of the register port handshake, two flops each"
+reason = "request and acknowledge levels of the register port handshake, two flops each; the request is taken in clk only outside the register reset, which clk sees through u_reg_reset_core_sync and which clears the request level at its first reg_clk edge, and the acknowledge is taken in reg_clk only outside a core reset, which reg_clk sees through u_core_reset_reg_sync"
 
 # Held request words, read only while the synchronized request is high
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.hold_write", "u_regs.hold_addr", "u_regs.hold_wdata"]
-reason = "loaded in reg_clk only at a capture, which needs the request, the acknowledge and its synchronized level low and no register reset, and held until the acknowledge returns; used in clk only behind the synchronized request"
+reason = "loaded in reg_clk only at a capture, which needs the request, the acknowledge and its synchronized level low and no register reset, and held until the acknowledge returns; used in clk only behind the synchronized request and outside the register reset as clk sees it, so a power-up value is never used"
 
 # Read snapshot, taken only once the synchronized acknowledge is high
 [[crossing]]
@@ -82,7 +82,7 @@ reason = "core reset pin, released through u_core_reset_sync on clk and u_core_r
 scheme = "reset"
 from   = ["reg_rst_n"]
 modes  = ["func"]
-reason = "register port reset pin, released through u_reg_reset_sync"
+reason = "register port reset pin, released through u_reg_reset_sync on reg_clk and u_reg_reset_core_sync on clk"
 
 # ----------------------------------------------------------------------------
 # Structure
