@@ -15,7 +15,7 @@ requirements and the plan, and a second time later from the same material
 are from the review of the late change (the specification, section 11)
 against the specification, made before its RTL was written, and row E7 from
 its sign-off run. Rows C1 to C19 are faults of the flow found in the routed
-and signed-off layouts. Rows F1 to F3 are faults of the top's RTL found in
+and signed-off layouts. Rows F1 to F4 are faults of the top's RTL found in
 simulation at the ports of ``l1d`` after the layout, by legal inputs. Each
 finding is a failing case worked through the plan, with its fix and the test
 or run that covers it. Bench runs are named by their plusargs, and flow runs
@@ -258,5 +258,10 @@ by their records in ``runs/``. The findings are listed in the following table.
    * - F3
      - A miss queue entry entered at the edge at which its line's last fill beat was accepted was marked filled at the next edge, at which it also offered its request, and asked for the line again, since the mark took precedence over setting the sent flag (an unrequested fill, and a load of its line that misses at beat 3's edge). Longer traffic gave up to 21 requests of one line in 1,400 cycles.
      - high
-     - An entry is marked sent at every edge at which its request is offered, whatever else happens to it at that edge, so each entry asks for its line once.
+     - An entry is marked sent at every edge at which its request is offered, whatever else happens to it at that edge, so no entry asks for its line twice.
      - ``test=misses`` (the load's writeback swept from six edges before to two edges after the last beat, requests counted for each entry)
+   * - F4
+     - With both resets at their minimum lengths from power-up, the core side acted on the register side's request level and held words as soon as its own reset ended, before the register reset's first ``reg_clk`` edge had cleared the level and the request synchronizer had passed that on. A power-up request level with the held words of a ``CTRL`` write then wrote ``CTRL`` (0x01 or 0x03 read after both resets, from about one power-up state in a hundred), and other states cleared a counter or took a snapshot.
+     - high
+     - A fourth ``l1d_reset_sync`` (``u_reg_reset_core_sync``) takes ``reg_rst_n`` into the ``clk`` domain, registered once as ``reg_rst_q``. While it is high the core side makes no access and holds its acknowledge level low, so it takes only requests that the register side captured after its reset, and the register side sees only acknowledges given for them.
+     - ``test=reset_reg`` (both resets from a deposited power-up request, ``reg_clk``'s first edge swept across the core's release)

@@ -256,9 +256,9 @@ at FF (``runs/closure.rst``, section 15).
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port side.
 Both are active low, asserted asynchronously and released through a
-two-stage synchronizer in their own domain. ``rst_n`` also goes through a
-third synchronizer in the ``reg_clk`` domain, through which the register side
-sees the core reset. Every other register resets synchronously. The pins need
+two-stage synchronizer in their own domain. Each also goes through a
+synchronizer in the other domain, through which the register side sees the
+core reset and the core side the register reset. Every other register resets synchronously. The pins need
 no timing to their clocks beyond a delay of at most 1.25 ns to their
 synchronizers, and no removal or hold check applies. With ``scan_mode`` high
 the synchronized resets follow the pins directly.
@@ -304,7 +304,7 @@ dropped until a beat 0 arrives.
 
 The L2 and the L2 TLB must cancel every request of the core that they have
 accepted, and every answer not yet delivered, while ``rst_n`` is asserted.
-The block asks for each line once, and a fill that answers a request made
+The block asks for each line at most once, and a fill that answers a request made
 before the reset would be taken for the answer to a new one.
 
 6. Scan

@@ -100,7 +100,7 @@ translation.
 
 The L2 and the L2 TLB cancel every request of this core that they have
 accepted, and every answer not yet delivered, while the core reset is
-asserted. The block asks for each line once for each miss queue entry, and
+asserted. The block asks for each line at most once for each miss queue entry, and
 after a core reset a fill that answers an earlier request would be taken for
 the answer to a new one.
 
@@ -161,6 +161,10 @@ dropped until a beat 0 arrives.
 From the first rising edge of ``reg_clk`` after ``reg_rst_n`` falls,
 ``reg_ack`` is low. A transfer that is in flight when the register reset is
 asserted is abandoned, and a write may or may not have taken effect.
+
+After both resets at their minimum lengths, from any power-up state and in
+either order of release, ``CTRL`` reads 0x1F and the counters read 0, and no
+transfer has been carried out.
 
 A transfer that is in flight when the core reset is asserted is acknowledged
 only after the core reset ends, at the third rising edge of ``reg_clk`` after

@@ -396,9 +396,9 @@ edge are never equal, because a line lies in one bank and each bank grants one
 request a cycle. A load whose missing line is neither found nor entered is a
 replay.
 
-Each entry asks for its line once on the miss port. It is marked sent at the
-edge at which its request is offered, whatever else happens to the entry at
-that edge. The order in which waiting entries are sent is free.
+Each entry asks for its line at most once on the miss port. It is marked sent
+at the edge at which its request is offered, whatever else happens to the
+entry at that edge. The order in which waiting entries are sent is free.
 
 The fill's last beat marks its entry filled one edge after the beat is
 accepted, and the entry is freed four edges later. Loads that read the old
@@ -407,9 +407,9 @@ requested exactly once for each fill.
 
 A later fill's last beat marks the entry again, and the four edges count from
 the latest mark. An entry entered at the marking edge is not marked, and asks
-for its line. An entry still asks once after a fill has marked it, also at the
-edge at which it is freed. An entry freed at an edge takes no new line at
-that edge.
+for its line. An entry that a fill marks before it has asked asks once if its
+request is offered by the edge at which it is freed, and never otherwise. An
+entry freed at an edge takes no new line at that edge.
 
 6.8 Fill input
 --------------
@@ -451,9 +451,11 @@ and the core domain goes on with ``CTRL`` and the counters as they stand.
 ----------
 
 ``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
-released through ``l1d_reset_sync`` in their own domain, two stages each. A
-third ``l1d_reset_sync`` (``u_core_reset_reg_sync``) takes ``rst_n`` into the
-``reg_clk`` domain for the register side. All other registers reset
+released through ``l1d_reset_sync`` in their own domain, two stages each. Two
+more take each reset into the other domain: ``u_core_reset_reg_sync`` takes
+``rst_n`` into the ``reg_clk`` domain for the register side, and
+``u_reg_reset_core_sync`` takes ``reg_rst_n`` into the ``clk`` domain for the
+core side. All other registers reset
 synchronously, because no ASAP7 scan flop has an asynchronous reset. The top
 registers the synchronized core reset once (``rst_q``), which drives the
 top's registers, and registers it again for each bank's ``rst`` port. The
@@ -472,14 +474,23 @@ rising edge after ``rst_n`` rises. A bank sees its reset end two edges after
 ``rst_q``, before that load's B1 edge.
 
 The register reset's minimum length is 4 cycles of ``reg_clk``. The register
-side drops its request level at the first edge. The core side sees it low
-within 3 core cycles and drops its acknowledge, which the register side sees
-two ``reg_clk`` edges later through its own synchronizer. The synchronizer
-flops are not reset, so after 4 cycles the register side holds the true
-acknowledge level, and a new transfer cannot take an old acknowledge. No
-transfer is captured during the register reset, so the held words keep their
-values while the core side can still act on them, for two core edges after
-the request level falls.
+side drops its request level at the first edge. The core side sees the
+register reset through ``u_reg_reset_core_sync``, asserted at once and
+released at the second ``clk`` edge after ``reg_rst_n`` rises, and registers
+it once (``reg_rst_q``). While ``reg_rst_q`` is high the core side makes no
+access and holds its acknowledge level low. The request level cleared at the
+register reset's first edge has passed the request synchronizer long before
+``reg_rst_q`` falls, so whichever reset ends first, the core side never takes
+a request level or held words from power-up for a transfer. The register side
+sees the acknowledge low two ``reg_clk`` edges after the core side drops it.
+The synchronizer flops are not reset, so after 4 cycles the register side
+holds the true acknowledge level, and a new transfer cannot take an old
+acknowledge. No transfer is captured during the register reset, so the held
+words keep their values while the core side can still act on them.
+
+After both resets at their minimum lengths, from any power-up state and at
+any phase of the two clocks, ``CTRL`` reads 0x1F, the counters read 0, and no
+access has been carried out that the register side did not capture.
 
 The register side sees the core reset through ``u_core_reset_reg_sync``,
 asserted at once and released at the second ``reg_clk`` edge after ``rst_n``
@@ -580,7 +591,7 @@ bank's skew.
 
 The RTL is frozen as of the change that adds ``req_owned`` (section 5.4).
 Later RTL changes need a reason from a report, a review or a failing test.
-Rows F1 to F3 of the design review are such changes. They lie in the top's
+Rows F1 to F4 of the design review are such changes. They lie in the top's
 RTL, so the bank's netlist is unchanged.
 The outlines below follow from the frozen RTL's synthesis and are kept from
 here on.
