@@ -35,6 +35,9 @@ step "lock" signoff lock
 step "bank function" signoff run signoff/l1d_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/l1d_bank.function
 step "top function" signoff run signoff/l1d.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/l1d.function
 step "bench fails on an early refill" make bench-cases BENCH_RUN=build/ci/l1d.function
+step "power-up reset" make power-up-sim
+step "power-up reset, late change" make power-up-sim-eco
+step "power-up test fails without the register reset hold" make power-up-cases
 step "correlation fails on a bad table" make rc-correlation-cases
 
 # Flow of the bank through global placement

@@ -162,9 +162,9 @@ From the first rising edge of ``reg_clk`` after ``reg_rst_n`` falls,
 ``reg_ack`` is low. A transfer that is in flight when the register reset is
 asserted is abandoned, and a write may or may not have taken effect.
 
-After both resets at their minimum lengths, from any power-up state and in
-either order of release, ``CTRL`` reads 0x1F and the counters read 0, and no
-transfer has been carried out.
+After both resets at their minimum lengths, from any power-up state and at
+any phase of the two clocks, ``CTRL`` reads 0x1F and the counters read 0, and
+no transfer has been carried out.
 
 A transfer that is in flight when the core reset is asserted is acknowledged
 only after the core reset ends, at the third rising edge of ``reg_clk`` after

@@ -1009,7 +1009,7 @@ module l1d_ref #(
                 end
             end
 
-            // Each entry asks for its line once
+            // Each entry asks for its line at most once
             if (dut_miss_valid && miss_ready) begin
                 for (int i = 0; i < 8; i++)
                     if (entry_valid[i] && entry_line[i] == dut_miss_line) begin
