@@ -2669,6 +2669,44 @@ module l1d_tb;
         tick(100);
         miss_ready_pct = 70;
         drain(8000);
+
+        // A load issued at the edge that accepts a fill's last beat is the
+        // first that can take the bank after it. It reaches B1 as the beat
+        // writes the tags, and must hit. Every line is refilled in its own
+        // way, from an empty cache, so that page k covers way k of every set.
+        core_reset(4);
+        for (int p = 0; p < 4; p++) new_loads[p].delete();
+        tick(8);
+        warm_full_sets(homes);
+        fill_gap_pct = 0;
+        for (int way = 0; way < 8; way++)
+            for (int line = 0; line < 64; line++) begin
+                logic [47:0] va;
+                logic [7:0]  age;
+                longint      hits_before;
+                longint      misses_before;
+                longint      replays_before;
+                va             = va_of(homes[way], line, 8 * (line % 8));
+                hits_before    = hits_seen;
+                misses_before  = misses_seen;
+                replays_before = replays_seen;
+
+                // beat 0 at the next edge, beat 3 three edges later
+                prefetch(va);
+                blocked_until = -1;
+                tick(3);
+                age = next_age;
+                push(line % 4, va, 3, 1'b0);
+                drain(2000);
+
+                if (load_born[age] != prefetch_end || hits_seen - hits_before != 1 ||
+                    misses_seen != misses_before || replays_seen != replays_before)
+                    error($sformatf("ways, last beat: bank %0d set %0d way %0d, load issued %0d edges after beat 3: %0d hits, %0d misses, %0d replays",
+                                    line % 8, line / 8, u_ref.line_way(line_of(va)), load_born[age] - prefetch_end,
+                                    hits_seen - hits_before, misses_seen - misses_before,
+                                    replays_seen - replays_before));
+            end
+        fill_gap_pct = 20;
     endtask
 
     // ======================================================================
