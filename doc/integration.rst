@@ -244,12 +244,19 @@ Run release-4, the clean-clone ``make signoff`` of the release (section 13
 of the same record), rebuilt every view with the same content as
 release-3's bank and top-64's top, so these figures stand for release 1.0.
 
-For run release-5 (commit 7d8dfad, the current views), the top's report
+For run release-5 (commit 7d8dfad), the top's report
 after its ECO stage gives a mean latency from ``clk`` to the top's
 registers of 562.6 ps at SS and 334.7 ps at FF, with two feed delay cells
 and 484 port hold delay cells. Flat timing puts each bank's register mean
 +7.6 to +14.6 ps from the top registers' mean at SS and +9.0 to +14.6 ps
 at FF (``runs/closure.rst``, section 15).
+
+For run release-6 (commit dcc1da8, the current views), the top's report
+after its ECO stage gives a mean latency from ``clk`` to the top's
+registers of 560.2 ps at SS and 334.7 ps at FF, with two feed delay cells
+and 393 port hold delay cells. Flat timing puts each bank's register mean
++9.3 to +13.0 ps from the top registers' mean at SS and +7.1 to +12.6 ps
+at FF (``runs/closure.rst``, section 16).
 
 5. Resets
 =========
@@ -325,16 +332,16 @@ top, 39           ``scan_in[39]``           ``scan_out[39]``            reg_clk
 Each bank has 4 chains on its own ``scan_in[3:0]`` and ``scan_out[3:0]``
 ports. Chain 39 holds the register port's flops and is timed on
 ``reg_clk``. The scan shift simulation on the final netlists traced all 40
-chains and 26,389 flops and passed its 46 checks (run release-5, run
-records, section 15).
+chains and 26,390 flops and passed its 46 checks (run release-6, run
+records, section 16).
 
 In shift mode ``scan_en`` and ``scan_mode`` are held at 1, both clocks run
 at 10 ns from the tester, and every clock gate is open, because its test
 enable is ``scan_en``. Each port has half the shift period (5,000 ps) on
 either side, and the crossing between the clocks keeps its 1.25 ns bound.
-Flat timing of the shift mode passes with +208.5 ps of setup at SS and
-+10.1 ps of hold at FF (run release-5). In ``func`` both ``scan_en`` and ``scan_mode`` are
-held at 0.
+Flat timing of the shift mode passes with +208.7 ps of setup at SS and
++10.3 ps of hold at FF (run release-6). In ``func`` both ``scan_en`` and
+``scan_mode`` are held at 0.
 
 7. L2 interface rules
 =====================

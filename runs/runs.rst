@@ -99,6 +99,11 @@ release-5    7d8dfad    ``l1d``      grt      +40.6   0        +14.6    0       
 release-5    7d8dfad    ``l1d``      drt      -0.0    -0.0     -9.1     n/a      0     5,594.2
 release-5    7d8dfad    ``l1d``      eco      +13.3   0        +7.6     n/a      0     5,657.0
 release-5    7d8dfad    top change   eco      +13.3   0        +7.6     n/a      0     5,657.0
+release-6    dcc1da8    ``l1d``      cts      -3.1    -3.5     +9.8     n/a      n/a   5,486.1
+release-6    dcc1da8    ``l1d``      grt      +42.0   0        +7.3     0        n/a   5,644.5
+release-6    dcc1da8    ``l1d``      drt      +22.8   0        -13.0    n/a      0     5,644.5
+release-6    dcc1da8    ``l1d``      eco      +28.6   0        +8.4     n/a      0     5,696.6
+release-6    dcc1da8    top change   eco      +28.6   0        +8.4     n/a      0     5,696.6
 ============ ========== ============ ======== ======= ======== ======== ======== ===== ==========
 
 Run ``place-1`` is recorded in ``first_placement.rst``. Run ``place-2`` is the
@@ -187,3 +192,8 @@ Its bank stages were built at commit 744616a in the same clone, whose
 bank inputs equal commit 7d8dfad's, and every other stage and every
 sign-off run at 7d8dfad. The top is placed at a density of 0.45. Its bank
 rows repeat release-4's.
+
+Run release-6 is a ``make signoff`` of a clean clone of commit dcc1da8 in
+a copy of release-5's build folder (``closure.rst``, section 16). Every
+bank stage was kept, so the bank's rows are release-5's, and the top was
+laid out again from synthesis.

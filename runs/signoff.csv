@@ -1,19 +1,19 @@
 name,figure,value
 l1d,bench_load_to_use_cycles,6
 l1d,bench_loads_per_cycle,3.264
-l1d,cell_area_um2,5609.04
+l1d,cell_area_um2,5648.66
 l1d,core_area_um2,68221.3
 l1d,die_area_um2,68221.3
-l1d,excepted_endpoints,726
+l1d,excepted_endpoints,746
 l1d,exceptions,20
-l1d,hold_slack_ns,0.007596
+l1d,hold_slack_ns,0.008365
 l1d,max_delays_ns,1.25
 l1d,period_ns,1.25
-l1d,power_mw,95.7896
-l1d,setup_slack_ns,0.013283
-l1d,synth_cells,36673
-l1d,timed_endpoints,22734
-l1d,wire_length_um,643097
+l1d,power_mw,95.7149
+l1d,setup_slack_ns,0.028604
+l1d,synth_cells,36784
+l1d,timed_endpoints,22744
+l1d,wire_length_um,640048
 l1d_bank,bench_load_to_use_cycles,6
 l1d_bank,bench_loads_per_cycle,3.264
 l1d_bank,cell_area_um2,2378.99
@@ -44,16 +44,16 @@ l1d_bank_eco,timed_endpoints,11676
 l1d_bank_eco,wire_length_um,113983
 l1d_eco,bench_load_to_use_cycles,6
 l1d_eco,bench_loads_per_cycle,3.264
-l1d_eco,cell_area_um2,5609.04
+l1d_eco,cell_area_um2,5648.66
 l1d_eco,core_area_um2,68221.3
 l1d_eco,die_area_um2,68221.3
-l1d_eco,excepted_endpoints,726
+l1d_eco,excepted_endpoints,746
 l1d_eco,exceptions,20
-l1d_eco,hold_slack_ns,0.007596
+l1d_eco,hold_slack_ns,0.008365
 l1d_eco,max_delays_ns,1.25
 l1d_eco,period_ns,1.25
-l1d_eco,power_mw,95.7998
-l1d_eco,setup_slack_ns,0.013283
-l1d_eco,synth_cells,36673
-l1d_eco,timed_endpoints,22798
-l1d_eco,wire_length_um,643097
+l1d_eco,power_mw,95.7251
+l1d_eco,setup_slack_ns,0.028604
+l1d_eco,synth_cells,36784
+l1d_eco,timed_endpoints,22808
+l1d_eco,wire_length_um,640048
