@@ -405,11 +405,12 @@ accepted, and the entry is freed four edges later. Loads that read the old
 tags in B1 write back while the entry is still present, so a hot line is
 requested exactly once for each fill.
 
-A later fill's last beat marks the entry again, and the four edges count from
-the latest mark. An entry entered at the marking edge is not marked, and asks
-for its line. An entry that a fill marks before it has asked asks once if its
-request is offered by the edge at which it is freed, and never otherwise. An
-entry freed at an edge takes no new line at that edge.
+A later fill's last beat marks the entry again, also at the edge at which it
+would be freed, and the four edges count from the latest mark. An entry entered
+at the marking edge is not marked, and asks for its line. An entry that a fill
+marks before it has asked asks once if its request is offered by the edge at
+which it is freed, and never otherwise. An entry freed at an edge takes no new
+line at that edge.
 
 6.8 Fill input
 --------------

@@ -1049,19 +1049,19 @@ module l1d_ref #(
             stage_w((edge_count + 2) % 8);
             fill_accepted = beat;
 
-            // miss queue: filled marking and freeing
-            for (int i = 0; i < 8; i++)
-                if (entry_valid[i] && entry_filled[i] && entry_free_at[i] == edge_count) entry_valid[i] = 1'b0;
-
-            // An entry that stage_w entered at this edge is left unmarked and still asks for
-            // its line. A filled entry is marked again and its four edges start over, but a
-            // mark at its freeing edge finds it already freed.
+            // miss queue: filled marking, then freeing. An entry that stage_w entered at this
+            // edge is left unmarked and still asks for its line. A filled entry is marked again
+            // and its four edges start over, also at the edge at which it would be freed.
             if (mark_valid)
                 for (int i = 0; i < 8; i++)
                     if (entry_valid[i] && entry_made_at[i] != edge_count && entry_line[i] == mark_line) begin
                         entry_filled[i]  = 1'b1;
                         entry_free_at[i] = edge_count + 4;
                     end
+
+            for (int i = 0; i < 8; i++)
+                if (entry_valid[i] && entry_filled[i] && entry_free_at[i] == edge_count) entry_valid[i] = 1'b0;
+
             mark_valid = beat.valid && beat.beat == 2'd3;
             mark_line  = fill_line;
 
