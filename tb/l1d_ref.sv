@@ -215,6 +215,7 @@ module l1d_ref #(
     logic         entry_sent [8];
     logic         entry_filled [8];
     longint       entry_free_at [8];
+    longint       entry_freed_at [8];
     longint       entry_made_at [8];
     int           entry_asks [8];
     logic         mark_valid;
@@ -358,6 +359,7 @@ module l1d_ref #(
             entry_valid[i]  = 1'b0;
             entry_sent[i]   = 1'b0;
             entry_filled[i] = 1'b0;
+            entry_freed_at[i] = -1;
         end
         mark_valid    = 1'b0;
         miss_starve   = 0;
@@ -419,19 +421,25 @@ module l1d_ref #(
                  exp_tlbreq_vpn, dut_tlbreq_valid, dut_tlbreq_vpn));
 
 
-        // Miss requests may leave in any order, so every offer is matched
-        // against the entries that have not been sent yet.
-        if (dut_miss_valid) begin
+        // Miss requests may leave in any order, so every new offer is matched
+        // against the entries that have not been sent yet. An entry may be
+        // offered at the edge that frees it, and a held offer outlives it.
+        if (dut_miss_valid && !offer_valid) begin
             int found;
             found = -1;
             for (int i = 0; i < 8; i++)
-                if (entry_valid[i] && !entry_sent[i] && entry_line[i] == dut_miss_line) found = i;
+                if ((entry_valid[i] || entry_freed_at[i] == edge_count - 1) && !entry_sent[i] &&
+                    entry_line[i] == dut_miss_line) found = i;
+            if (trace && found >= 0 && !entry_valid[found])
+                $display("trace %0d miss request for line %h from the entry freed at its offer",
+                         edge_count - 1, dut_miss_line);
             if (found < 0)
                 fail($sformatf("miss request for line %h with no waiting entry", dut_miss_line));
             else if (entry_vtag[found] != dut_miss_vtag)
                 fail($sformatf("miss request for line %h with vtag %h, entry holds %h",
                      dut_miss_line, dut_miss_vtag, entry_vtag[found]));
-            if (offer_valid && (offer_line != dut_miss_line || offer_vtag != dut_miss_vtag))
+        end else if (dut_miss_valid) begin
+            if (offer_line != dut_miss_line || offer_vtag != dut_miss_vtag)
                 fail("miss request changed before miss_ready");
         end else begin
             if (offer_valid) fail("miss_valid dropped before miss_ready");
@@ -1060,7 +1068,10 @@ module l1d_ref #(
                     end
 
             for (int i = 0; i < 8; i++)
-                if (entry_valid[i] && entry_filled[i] && entry_free_at[i] == edge_count) entry_valid[i] = 1'b0;
+                if (entry_valid[i] && entry_filled[i] && entry_free_at[i] == edge_count) begin
+                    entry_valid[i]    = 1'b0;
+                    entry_freed_at[i] = edge_count;
+                end
 
             mark_valid = beat.valid && beat.beat == 2'd3;
             mark_line  = fill_line;

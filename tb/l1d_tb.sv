@@ -1710,6 +1710,7 @@ module l1d_tb;
         steer_victims();
         fill_over_held();
         entry_at_last_beat();
+        mark_at_freeing_edge();
     endtask
 
     // Victim pages 0 to 11, and 12 to 23 as their hash twins
@@ -1874,6 +1875,107 @@ module l1d_tb;
             end
         first_beat_gap = 0;
         last_beat_gap  = 0;
+        fill_gap_pct   = 20;
+        miss_ready_pct = 70;
+        l2_latency_min = 4;
+        l2_latency_max = 30;
+        miss_wait_min  = 12;
+        miss_wait_max  = 40;
+    endtask
+
+    // Eight lines fill the miss queue while miss_ready is low, so one entry
+    // holds the miss port and line X waits unsent behind it. Two
+    // unsolicited fills of X follow back to back. Beat 3 of the first is
+    // accepted at F3, so X is marked at F3 + 1 and due to be freed at
+    // F3 + 5, where beat 3 of the second marks it again, so X is freed at
+    // F3 + 9. A load of a new line Y written back at F3 + w replays on the
+    // full queue through w = 9 and misses from w = 10. X never asks while
+    // miss_ready stays low through F3 + 9. A last pass raises miss_ready
+    // after Y's write-back, so X may be offered up to its freeing edge.
+    task automatic mark_at_freeing_edge();
+        miss_wait_min  = 60;
+        miss_wait_max  = 60;
+        fill_gap_pct   = 0;
+        l2_latency_min = 2;
+        l2_latency_max = 6;
+        for (int pass = 0; pass < 12; pass++) begin
+            int          w;
+            logic        early;
+            logic [35:0] page;
+            logic [33:0] line_x;
+            logic [47:0] va_x;
+            logic [47:0] va_y;
+            logic [7:0]  age;
+            longint      f3;
+            int          bank_x;
+            int          asked;
+            logic        expect_miss;
+            string       outcome;
+            string       expected;
+
+            early = pass == 11;
+            w     = early ? 4 : pass + 2;
+            page  = PAGE_PLAIN + 36'(18 + pass);
+            miss_ready_pct = 100;
+            warm(page, 0, 1);
+
+            // lines of set 1 in every bank, the line of bank 0 first
+            miss_ready_pct = 0;
+            push(0, va_of(page, 8, 0), 3, 1'b0);
+            tick(1);
+            for (int bank = 1; bank < 8; bank += 2) begin
+                push(0, va_of(page, 8 + bank, 0), 3, 1'b0);
+                if (bank < 7) push(1, va_of(page, 9 + bank, 0), 3, 1'b0);
+                tick(1);
+            end
+            tick(10);
+            if (u_ref.queue_used() != 8 || !miss_valid)
+                error($sformatf("misses, full queue%s, W - F3 = %0d: %0d entries and miss_valid %0b before the fills",
+                                early ? ", miss_ready at W" : "", w, u_ref.queue_used(), miss_valid));
+
+            // X waits behind the offered line, and Y lies in another bank
+            bank_x = miss_line == line_of(va_of(page, 13, 0)) ? 6 : 5;
+            va_x   = va_of(page, 8 + bank_x, 0);
+            line_x = line_of(va_x);
+            va_y   = va_of(page, 16 + (bank_x + 4) % 8, 0);
+            asked  = miss_requests.exists(line_x) ? miss_requests[line_x] : 0;
+
+            // beat 0 of the first fill at the next edge, so F3 is 4 edges on
+            age = next_age;
+            if (w < 3) begin
+                push(3, va_y, 3, 1'b0);
+                tick(3 - w);
+            end
+            f3 = cycle + 4;
+            prefetch(va_x);
+            prefetch(va_x);
+            if (w > 3) tick(w - 3);
+            if (w >= 3) push(3, va_y, 3, 1'b0);
+            tick(int'(f3 + w - cycle));
+
+            expect_miss = w >= 10;
+            expected    = expect_miss ? "a miss" : "a replay";
+            if (!wb_valid[3] || wb_age[3] != age) outcome = "nothing";
+            else if (wb_miss[3])                  outcome = "a miss";
+            else if (wb_replay[3])                outcome = "a replay";
+            else                                  outcome = "a hit";
+            if (u_ref.trace)
+                $display("trace %0d misses, full queue: F3 %0d, line X %h, line Y %h, W - F3 = %0d, Y %s",
+                         cycle, f3, line_x, line_of(va_y), w, outcome);
+            if (load_born[age] != f3 + w - 6 || outcome != expected)
+                error($sformatf("misses, full queue%s, W - F3 = %0d: load of line %h issued at F3 + %0d wrote back %s, expected %s",
+                                early ? ", miss_ready at W" : "", w, line_of(va_y), load_born[age] - f3, outcome,
+                                expected));
+
+            // X must not be offered before it is freed, or it may ask
+            if (!early && cycle < f3 + 9) tick(int'(f3 + 9 - cycle));
+            miss_ready_pct = 100;
+            drain(4000);
+            asked = (miss_requests.exists(line_x) ? miss_requests[line_x] : 0) - asked;
+            if (prefetch_end != f3 + 4 || asked > (early ? 1 : 0))
+                error($sformatf("misses, full queue%s, W - F3 = %0d: second fill ended at F3 + %0d, line X %h asked %0d times",
+                                early ? ", miss_ready at W" : "", w, prefetch_end - f3, line_x, asked));
+        end
         fill_gap_pct   = 20;
         miss_ready_pct = 70;
         l2_latency_min = 4;
