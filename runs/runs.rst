@@ -197,3 +197,8 @@ Run release-6 is a ``make signoff`` of a clean clone of commit dcc1da8 in
 a copy of release-5's build folder (``closure.rst``, section 16). Every
 bank stage was kept, so the bank's rows are release-5's, and the top was
 laid out again from synthesis.
+
+Run release-7 is a ``make signoff`` of a clean clone of commit d9a4702 in
+a copy of release-6's build folder (``closure.rst``, section 17). Every
+flow stage was kept, so its layout is release-6's and it has no rows of
+its own. Its sign-off runs and own checks ran again.
