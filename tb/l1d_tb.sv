@@ -1711,6 +1711,7 @@ module l1d_tb;
         fill_over_held();
         entry_at_last_beat();
         mark_at_freeing_edge();
+        entry_at_marking_edge();
     endtask
 
     // Victim pages 0 to 11, and 12 to 23 as their hash twins
@@ -1975,6 +1976,93 @@ module l1d_tb;
             if (prefetch_end != f3 + 4 || asked > (early ? 1 : 0))
                 error($sformatf("misses, full queue%s, W - F3 = %0d: second fill ended at F3 + %0d, line X %h asked %0d times",
                                 early ? ", miss_ready at W" : "", w, prefetch_end - f3, line_x, asked));
+        end
+        fill_gap_pct   = 20;
+        miss_ready_pct = 70;
+        l2_latency_min = 4;
+        l2_latency_max = 30;
+        miss_wait_min  = 12;
+        miss_wait_max  = 40;
+    endtask
+
+    // Seven lines hold the miss queue while miss_ready is low, and an
+    // unsolicited fill of line X has its beat 3 accepted at F3. A load of X
+    // that read the old tags writes back at F3 + 1, the marking edge, and
+    // enters X as the eighth entry, which the fill does not mark (Miss
+    // queue, section 6.7). The queue stays full, so a load of a new line Y
+    // written back at F3 + w replays for every w from 3 to 10. X asks for
+    // its line once miss_ready rises.
+    task automatic entry_at_marking_edge();
+        miss_wait_min  = 60;
+        miss_wait_max  = 60;
+        fill_gap_pct   = 0;
+        l2_latency_min = 2;
+        l2_latency_max = 6;
+        for (int w = 3; w <= 10; w++) begin
+            logic [35:0] page;
+            logic [47:0] va_x;
+            logic [47:0] va_y;
+            logic [33:0] line_x;
+            logic [7:0]  age_x;
+            logic [7:0]  age_y;
+            longint      f3;
+            int          asked;
+            string       outcome;
+
+            page = PAGE_PLAIN + 36'(27 + w);
+            miss_ready_pct = 100;
+            warm(page, 0, 1);
+
+            // set 1 of banks 0 to 6, two new lines an edge at most
+            miss_ready_pct = 0;
+            for (int bank = 0; bank < 7; bank += 2) begin
+                push(0, va_of(page, 8 + bank, 0), 3, 1'b0);
+                if (bank < 6) push(1, va_of(page, 9 + bank, 0), 3, 1'b0);
+                tick(1);
+            end
+            tick(10);
+            if (u_ref.queue_used() != 7 || !miss_valid)
+                error($sformatf("misses, entry at marking edge, W - F3 = %0d: %0d entries and miss_valid %0b before the fill",
+                                w, u_ref.queue_used(), miss_valid));
+
+            // X in bank 7 of set 1, Y in bank 3 of set 2, which no beat takes
+            va_x   = va_of(page, 15, 0);
+            va_y   = va_of(page, 19, 0);
+            line_x = line_of(va_x);
+            asked  = miss_requests.exists(line_x) ? miss_requests[line_x] : 0;
+
+            // The load of X issues at F3 - 5, and beat 0 follows at F3 - 3
+            age_x = next_age;
+            push(2, va_x, 3, 1'b0);
+            tick(2);
+            f3 = cycle + 4;
+            prefetch(va_x);
+            blocked_until = -1;
+            age_y = next_age;
+            if (w > 3) tick(w - 3);
+            push(3, va_y, 3, 1'b0);
+            tick(int'(f3 + w - cycle));
+
+            if (!wb_valid[3] || wb_age[3] != age_y) outcome = "nothing";
+            else if (wb_miss[3])                    outcome = "a miss";
+            else if (wb_replay[3])                  outcome = "a replay";
+            else                                    outcome = "a hit";
+            if (u_ref.trace)
+                $display("trace %0d misses, entry at marking edge: F3 %0d, line X %h written back at F3 + %0d, W - F3 = %0d, Y %s",
+                         cycle, f3, line_x, load_wb_at[age_x] - f3, w, outcome);
+            if (load_state[age_x] != MISSED || load_wb_at[age_x] != f3 + 1)
+                error($sformatf("misses, entry at marking edge, W - F3 = %0d: load of line %h did not miss at F3 + 1",
+                                w, line_x));
+            if (load_born[age_y] != f3 + w - 6 || outcome != "a replay")
+                error($sformatf("misses, entry at marking edge, W - F3 = %0d: load of line %h issued at F3 + %0d wrote back %s, expected a replay",
+                                w, line_of(va_y), load_born[age_y] - f3, outcome));
+
+            miss_ready_pct = 100;
+            drain(4000);
+            asked = (miss_requests.exists(line_x) ? miss_requests[line_x] : 0) - asked;
+            if (prefetch_end != f3 || asked != 1)
+                error($sformatf("misses, entry at marking edge, W - F3 = %0d: fill ended at F3 + %0d, line X %h asked %0d times",
+                                w, prefetch_end - f3, line_x, asked));
         end
         fill_gap_pct   = 20;
         miss_ready_pct = 70;
