@@ -251,12 +251,13 @@ and 484 port hold delay cells. Flat timing puts each bank's register mean
 +7.6 to +14.6 ps from the top registers' mean at SS and +9.0 to +14.6 ps
 at FF (``runs/closure.rst``, section 15).
 
-For run release-6 (commit dcc1da8, the current views, which run release-7
-kept), the top's report after its ECO stage gives a mean latency from
-``clk`` to the top's registers of 560.2 ps at SS and 334.7 ps at FF, with
-two feed delay cells and 393 port hold delay cells. Flat timing puts each
-bank's register mean +9.3 to +13.0 ps from the top registers' mean at SS
-and +7.1 to +12.6 ps at FF (``runs/closure.rst``, section 16).
+For run release-6 (commit dcc1da8, the current views, which runs release-7
+and release-8 kept), the top's report after its ECO stage gives a mean
+latency from ``clk`` to the top's registers of 560.2 ps at SS and 334.7 ps
+at FF, with two feed delay cells and 393 port hold delay cells. Flat
+timing puts each bank's register mean +9.3 to +13.0 ps from the top
+registers' mean at SS and +7.1 to +12.6 ps at FF (``runs/closure.rst``,
+section 16).
 
 5. Resets
 =========

@@ -202,3 +202,7 @@ Run release-7 is a ``make signoff`` of a clean clone of commit d9a4702 in
 a copy of release-6's build folder (``closure.rst``, section 17). Every
 flow stage was kept, so its layout is release-6's and it has no rows of
 its own. Its sign-off runs and own checks ran again.
+
+Run release-8 is a ``make signoff`` at commit a9a3bdc in release-7's
+clone and build folder (``closure.rst``, section 17.6). It kept every
+flow stage again and has no rows of its own.
